@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each
+finding below has a failing case worked by hand, the fix taken into the plan, and the test or run that
+covers it. Rows D1 to D5 come from a second reading of the plan, and later architecture changes get a row
+as well. Test names are testbench runs (``+test=NAME``) unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - NAK while flit *j* of new frame S is being written: the buffer's next cycles went to replay reads,
+       so word 7 of slot S was never written and the replay sent the trailer of frame S-32. Closing S at
+       the flits sent lost a written flit and gave count 0 for *j* = 0.
+     - high
+     - A cut frame closes at the payload flits written (never 0). Its word 7 is written in the first
+       buffer cycle after the cut, before the first replay read. Per-slot counts in flops let the merge
+       send zeros above count, so a replay reads only words written for that frame.
+     - pipeline model; ``nak_positions`` (a NAK at every flit position, also within 32 frames of reset);
+       four-state reset simulation
+   * - R2
+     - The trace valid bits behind the trace clock gate never saw the synchronous reset while the bus was
+       idle, and a stage clocked only on valid could only load 1.
+     - high
+     - The two valid flops run on the free clock with a reset. Only the 512 data bits are gated.
+     - ``trace`` (each word exactly once, two cycles later); four-state reset simulation
+   * - R3
+     - ``bar_close`` input delay plus ``fab_tx_ready`` output delay plus uncertainty is 782 ps, over the
+       period before any logic.
+     - high
+     - ``bar_close`` is registered at the south edge and in each framer. ``fab_tx_ready`` falls exactly
+       two cycles after the close and rises two cycles after the release.
+     - ``barrier`` (cycles of the fall and rise, tags around a close); placed timing of the close paths
+   * - R4
+     - One-way traffic had no frame to carry the ACKs back, so each window waited for the replay timeout.
+     - medium
+     - A control frame is sent whenever the ACK or NAK to report has changed since the last trailer and no
+       data frame is ready. A duplicate counts as a change.
+     - message model; ``crossconnect`` (one side idle, throughput figure, a barrier)
+   * - R5
+     - Under ``fab_rx_ready`` back-pressure a frame overwrote a store slot still in use and was still
+       accepted and acknowledged.
+     - high
+     - The store flags a frame that did not fit, and the checker accepts only frames stored whole.
+     - ``backpressure`` (random and long stalls, exact scoreboard)
+   * - R6
+     - A link enabled between close and release joined the AND with a stale recorded seq and hung the
+       barrier.
+     - high
+     - The mask is latched at the close and held until the release. The recorded seq resets with the
+       pointers.
+     - ``barrier`` (enable changes between close and release); message model
+   * - R7
+     - With synchronously reset flops, ``fab_tx_ready`` stayed high for a cycle after the reset was
+       asserted and a flit was taken by logic already in reset.
+     - high
+     - Superseded by D5: the handshake port registers are cleared one cycle before the logic behind them
+       is reset, both from a synchronized reset.
+     - ``reset_link`` (reset at a random phase in mid-traffic, access in the first cycle after it)
+   * - R8
+     - Outline and tree were sized for 16 links while the plan's own count gives about 12.
+     - medium
+     - ``LINKS`` is set from the trial synthesis count. Floorplan, pins, IR run and tree take ``LINKS``.
+     - trial synthesis count and first floorplan (run records)
+   * - R9
+     - East-west wiring across a band's SRAM row was near the track supply.
+     - medium
+     - SRAMs in R0 only. The merge register sits in each SRAM's pin channel, so one 64-bit bus per link
+       runs west.
+     - global route congestion of the first full-size layout (run record)
+   * - D1
+     - Frames still in flight on the board when both partners are reset arrive after the reset with a good
+       CRC and the expected seq 0, and are delivered as new data.
+     - high
+     - After a reset or enable every link keeps a quiet period of 256 cycles, sending nothing and
+       discarding every received flit.
+     - ``reset_link`` with a channel that keeps its contents across the reset; message model (the variant
+       without the quiet period fails)
+   * - D2
+     - A link done at the last close (acked equal to recorded) stays done while it sends a new frame, so
+       the barrier can release at once on the old flags.
+     - high
+     - A link clears its done flag in the cycle after it sees the close and sets it only once the new seq
+       is recorded. The barrier ignores the AND until the cleared flags have passed its stages.
+     - ``barrier`` (stale flag case); message model
+   * - D3
+     - After a reset of ``clk_ahb`` alone, the link half of the crossing finishes an old read and its
+       acknowledge is taken for a new access.
+     - high
+     - Either reset clears both halves of the crossing through a synchronizer on each clock. A half starts
+       no request until the other half is out of reset and idle.
+     - ``reset_ahb``
+   * - D4
+     - A transfer in the first cycle after ``rst_ahb_n`` rises completed with OKAY while the slave was still
+       in reset, and a ``bar_close`` in the first cycle after the link reset was lost.
+     - high
+     - ``ahb_hreadyout`` is 0 while the internal AHB reset is active and the address phase is still
+       captured. A ``bar_ready`` output qualifies ``bar_close``.
+     - ``reset_ahb``; ``reset_link``
+   * - D5
+     - Handshake outputs forced low by an asynchronously asserted reset could fall inside the fabric's
+       setup window.
+     - high
+     - Both resets are synchronized for assertion too. The port registers are cleared from a flop, and the
+       logic behind them is reset one cycle later.
+     - ``reset_link`` (outputs change only at clock edges); structure of the reset synchronizers in the
+       crossings check

@@ -1,0 +1,511 @@
+Sorella-LLR interface
+=====================
+
+This note specifies what is seen at the ports and registers of ``sorella_llr``. It is written to be
+verified from: the testbench and its reference model follow it, and the RTL is held to it.
+
+Conventions
+-----------
+
+- Cycle numbers count rising edges of ``clk_link``. A register loaded at the edge that starts cycle
+  *k* drives its output in cycle *k*. A transfer on a valid/ready pair happens in cycle *k* when both
+  are 1 in cycle *k*, and is taken at the edge that ends it.
+- ``LINKS`` is the number of links (10 to 18). Buses indexed per link pack link *n* in bits
+  ``[64*n+63 : 64*n]`` (data) or bit ``n`` (valid, ready).
+- Data outputs are unspecified while their valid is 0. Inputs that are not qualified by a valid are
+  sampled every cycle.
+- Every flop outside the reset synchronizers has a synchronous reset or none. Outputs are driven from
+  registers unless the port table says otherwise.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 14 8 10 38
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Function
+   * - ``clk_link``
+     - in
+     - 1
+     - west
+     -
+     - 1.35 GHz link clock (period 740.7 ps)
+   * - ``clk_ahb``
+     - in
+     - 1
+     - south
+     -
+     - 500 MHz register bus clock, asynchronous to ``clk_link``
+   * - ``clk_test``
+     - in
+     - 1
+     - south
+     -
+     - 200 MHz scan shift clock
+   * - ``rst_link_n``
+     - in
+     - 1
+     - south
+     - async
+     - link domain reset, active low
+   * - ``rst_ahb_n``
+     - in
+     - 1
+     - south
+     - async
+     - register bus reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - static
+     - 1 selects ``clk_test`` on both trees and bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - ``clk_test``
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - ``SCAN_CHAINS``
+     - south
+     - ``clk_test``
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - ``SCAN_CHAINS``
+     - south
+     - ``clk_test``
+     - chain outputs (0 in the RTL, connected when the chains are stitched)
+   * - ``phy_tx_valid``
+     - out
+     - ``LINKS``
+     - west
+     - ``clk_link``
+     - flit valid toward the PHY
+   * - ``phy_tx_data``
+     - out
+     - ``64*LINKS``
+     - west
+     - ``clk_link``
+     - flit toward the PHY
+   * - ``phy_rx_valid``
+     - in
+     - ``LINKS``
+     - west
+     - ``clk_link``
+     - flit valid from the PHY
+   * - ``phy_rx_data``
+     - in
+     - ``64*LINKS``
+     - west
+     - ``clk_link``
+     - flit from the PHY
+   * - ``fab_tx_valid``
+     - in
+     - ``LINKS``
+     - east
+     - ``clk_link``
+     - fabric flit to send is valid
+   * - ``fab_tx_data``
+     - in
+     - ``64*LINKS``
+     - east
+     - ``clk_link``
+     - fabric flit to send
+   * - ``fab_tx_ready``
+     - out
+     - ``LINKS``
+     - east
+     - ``clk_link``
+     - the link takes ``fab_tx_data`` in this cycle if valid
+   * - ``fab_rx_valid``
+     - out
+     - ``LINKS``
+     - east
+     - ``clk_link``
+     - delivered flit is valid
+   * - ``fab_rx_data``
+     - out
+     - ``64*LINKS``
+     - east
+     - ``clk_link``
+     - delivered flit
+   * - ``fab_rx_ready``
+     - in
+     - ``LINKS``
+     - east
+     - ``clk_link``
+     - the fabric takes the delivered flit in this cycle
+   * - ``trace_in_valid``
+     - in
+     - 1
+     - north
+     - ``clk_link``
+     - trace word valid
+   * - ``trace_in_data``
+     - in
+     - 512
+     - north
+     - ``clk_link``
+     - trace word
+   * - ``trace_out_valid``
+     - out
+     - 1
+     - south
+     - ``clk_link``
+     - ``trace_in_valid`` two cycles later
+   * - ``trace_out_data``
+     - out
+     - 512
+     - south
+     - ``clk_link``
+     - ``trace_in_data`` two cycles later
+   * - ``bar_close``
+     - in
+     - 1
+     - south
+     - ``clk_link``
+     - closes the current emulation cycle, taken only while ``bar_ready`` is 1
+   * - ``bar_ready``
+     - out
+     - 1
+     - south
+     - ``clk_link``
+     - 1 when the barrier is out of reset and samples ``bar_close``
+   * - ``bar_release``
+     - out
+     - 1
+     - south
+     - ``clk_link``
+     - one-cycle pulse: every link of the mask is done
+   * - ``bar_cycle``
+     - out
+     - 12
+     - south
+     - ``clk_link``
+     - number of the open emulation cycle
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - south
+     - ``clk_ahb``
+     - AHB-Lite slave inputs
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     -
+     - south
+     - ``clk_ahb``
+     - AHB-Lite slave outputs
+
+``SCAN_CHAINS`` is ``2*LINKS+2``. The last chain holds the ``clk_ahb`` flops and the others hold the
+``clk_link`` flops.
+
+Modes
+-----
+
+In mode ``func`` the inputs ``test_mode`` and ``scan_en`` are 0. In mode ``shift`` both are 1 and only
+``clk_test`` runs. With ``test_mode`` at 1 the root muxes feed ``clk_test`` to both clock trees and the
+reset synchronizers pass ``rst_link_n`` and ``rst_ahb_n`` straight through.
+
+Resets
+------
+
+Both resets are asserted asynchronously at the pins and synchronized inside, for assertion and for
+release. They are independent.
+
+Link domain reset
+~~~~~~~~~~~~~~~~~
+
+- ``rst_link_n`` passes a two-flop synchronizer on ``clk_link``. From the fifth ``clk_link`` edge after
+  ``rst_link_n`` falls (the sixth when the fall meets the synchronizer's setup window), ``fab_tx_ready``,
+  ``phy_tx_valid``, ``fab_rx_valid``, ``bar_release`` and ``bar_ready`` are 0. They are cleared by their
+  own port registers, so each falls at a clock edge.
+- The logic behind those ports is reset one cycle after the port registers. A transfer completed before
+  that cycle is taken and then lost with the reset.
+- The reset clears every link, the barrier, the register file and the link half of the register
+  crossing. The replay buffer SRAMs are not cleared.
+- ``bar_ready`` is 0 while the barrier is in reset and 1 otherwise.
+- After the release every link keeps a quiet period of ``QUIET_CYCLES`` (256) cycles. During it the link
+  sends nothing on ``phy_tx``, discards every flit on ``phy_rx``, and holds ``fab_tx_ready`` at 0. This
+  removes frames that were in flight on the board when the partners were reset. The period covers the
+  longest one-way flight (108 cycles), both PHYs' latency and the skew between the partners' resets.
+- ``trace_out_valid`` is 0 from the fifth edge after ``rst_link_n`` falls until a valid word has passed
+  both stages after the release.
+
+Register bus reset
+~~~~~~~~~~~~~~~~~~
+
+- ``rst_ahb_n`` passes a two-flop synchronizer on ``clk_ahb``. ``ahb_hreadyout`` and ``ahb_hresp`` are 0
+  from the third ``clk_ahb`` edge after ``rst_ahb_n`` falls until the first edge after the synchronizer
+  releases the reset. The address phase register keeps capturing, so a
+  transfer whose address phase falls in the first cycle after ``rst_ahb_n`` rises is held with wait
+  states and then served.
+- Either reset clears both halves of the register crossing, each half through a synchronizer on its own
+  clock. A half starts no request and takes no acknowledge until it sees the other half out of reset and
+  idle, so an acknowledge that belongs to an access cut by a reset is never taken for a new access.
+- A reset of ``clk_ahb`` alone leaves link traffic running. A register write caught in flight is either
+  done whole or not at all.
+
+Link traffic
+------------
+
+Frame format
+~~~~~~~~~~~~
+
+A frame is eight flits on ``phy_tx`` in eight consecutive cycles with ``phy_tx_valid`` at 1. Flits 0 to
+6 carry payload, and flit 7 is the trailer.
+
+.. list-table:: Trailer (flit 7)
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bits
+     - Field
+   * - 63:32
+     - CRC-32 over flits 0 to 6 and trailer bits 31:0
+   * - 31:29
+     - count: payload flits 1 to 7 in a data frame, 0 in a control frame
+   * - 28:21
+     - seq: sequence number of a data frame (the transmitter's next sequence number in a control frame)
+   * - 20:9
+     - tag: emulation cycle of the payload (``bar_cycle`` when the flits were taken)
+   * - 8
+     - nak
+   * - 7:0
+     - ack: the sequence number that the sender's receiver expects next
+
+- Payload flits at and above count are 0. A control frame's flits 0 to 6 are 0.
+- The CRC uses the IEEE 802.3 polynomial 0x04C11DB7, not reflected. The register starts at 0xFFFFFFFF and
+  takes flit 0 bit 63 first down to flit 6 bit 0, then trailer bit 31 down to bit 0. Each bit *d* shifts
+  the register left by one and XORs the polynomial in when ``d`` XOR the old bit 31 is 1. Bits 63:32 of
+  the trailer hold the final register inverted.
+- A cycle with ``phy_tx_valid`` at 0 inside a frame aborts it. The receiver then drops the partial frame
+  and counts flits again from the next valid flit.
+
+Transmitter
+~~~~~~~~~~~
+
+- The framer starts a data frame when a fabric flit is available and the window has room. It takes one
+  flit a cycle and closes the frame after seven flits, or padded with zeros at the first cycle with no
+  flit available. So a sustained fabric stream fills every frame.
+- A data frame takes the sequence number ``next_seq`` when its first flit is written to the replay
+  buffer, and ``next_seq`` then counts up modulo 256. The window holds 32 frames: a new frame starts only
+  while ``next_seq - acked`` (modulo 256) is below 32. Frame *s* is stored in replay slot ``s[4:0]``.
+- A control frame carries the current ACK and NAK. It is sent whenever the ACK or NAK to report has
+  changed since the last trailer sent and no data frame is on the wire or ready to start. A duplicate
+  received frame counts as such a change.
+- The ACK field of every trailer is the receiver's expected sequence number at the time the trailer
+  leaves. The NAK bit is 1 in exactly one trailer for each NAK that the receiver raises.
+- ``acked`` is the oldest unacknowledged sequence number. A received ACK value *a* moves ``acked`` to *a*
+  when ``(a - acked) mod 256`` is at most ``(next_seq - acked) mod 256``. Other values are ignored and
+  counted in ``ACK_WINDOW``. An ACK equal to ``acked`` changes nothing.
+- A NAK with a value *a* inside the window acknowledges up to *a* as above and starts a replay from *a*,
+  unless *a* equals ``next_seq``. A NAK outside the window is ignored and counted.
+- The replay timer counts cycles while any frame is outstanding. It restarts when ``acked`` moves and
+  when a replay starts. When it reaches ``TIMEOUT`` a replay starts from ``acked``. ``TIMEOUT`` at 0 stops
+  the timer.
+
+Replay
+~~~~~~
+
+- A replay aborts the frame on the wire, leaves at least one cycle with ``phy_tx_valid`` at 0, and then
+  sends every outstanding frame from ``acked`` to ``next_seq - 1`` back to back. New data frames follow
+  the last replayed frame.
+- A new data frame cut by the replay is closed at the payload flits already written to the replay buffer.
+  That count is never 0, and it may include flits that were not yet on the wire. Flits taken from the
+  fabric but not yet written stay in the framer for the next new frame. The cut frame is replayed with
+  the others.
+- A replayed frame has its original payload flits, count, seq and tag, and the current ACK, NAK and a
+  fresh CRC.
+- Latency: when the trailer that carries the NAK is on ``phy_rx`` in cycle 0, the first replayed flit is
+  on ``phy_tx`` in cycle 7. The same schedule is used whether or not a frame was cut. The specification's
+  limit is 9 cycles.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - NAK during a replay
+     - The replay in progress is aborted with a gap and a new one starts from the NAK's value, on the same
+       7-cycle schedule from the new NAK.
+   * - NAK and timeout in the same cycle
+     - One replay, from the NAK's value. ``NAKS_RECEIVED`` counts and ``TIMEOUTS`` does not.
+   * - NAK for the frame being cut
+     - The frame is closed at the flits written and replayed first, with that count.
+   * - Timeout during a replay
+     - Cannot happen, because the timer restarts when a replay starts and its smallest useful value
+       exceeds a window of frames.
+   * - ACK and NAK in one trailer
+     - The ACK is the NAK's value, so the two agree.
+   * - Two trailers in consecutive frames carry NAKs
+     - The second starts a new replay and aborts the first, as a NAK during a replay.
+
+Receiver
+~~~~~~~~
+
+- The checker tracks the expected sequence number, ``expected``, which starts at 0.
+- A frame with a good CRC, count above 0 and seq equal to ``expected`` whose payload was stored whole is
+  accepted: its first count flits go to ``fab_rx`` in order and ``expected`` counts up.
+- A frame with a good CRC and count 0 is a control frame. Only its ACK and NAK are used.
+- A frame with a good CRC and an older seq (``(expected - seq) mod 256`` from 1 to 128) is a duplicate.
+  It is dropped, counted in ``SEQ_DROPS``, and acknowledged again.
+- A frame with a bad CRC, or a good CRC with a newer seq, raises a NAK for ``expected`` unless one is
+  already outstanding. The NAK stays outstanding until a frame with seq ``expected`` is accepted. A bad
+  CRC counts in ``CRC_ERRORS`` and a newer seq in ``SEQ_DROPS``.
+- A frame with the expected seq that did not fit in the store is dropped and counted in
+  ``STORE_DROPS``. It is neither acknowledged nor NAKed, so the transmitter's timeout or a later NAK
+  resends it.
+- The ACK and NAK fields of every frame with a good CRC are used, whatever its seq.
+- ``fab_rx`` follows the usual stream rule: once ``fab_rx_valid`` is 1 the flit stays unchanged until it
+  is taken.
+
+Link enable
+~~~~~~~~~~~
+
+A link whose bit in ``LINK_ENABLE`` is 0 is held in its reset state: its pointers and store are
+cleared, ``phy_tx_valid``, ``fab_tx_ready`` and ``fab_rx_valid`` are 0, and received flits are
+discarded. When the bit is set the link starts with the quiet period, as after a reset. Partners must be
+enabled together. A disabled link reports done to the barrier.
+
+Barrier
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Timing
+   * - ``bar_close`` at 1 in cycle C, with ``bar_ready`` at 1 and no close pending
+     - ``fab_tx_ready`` of every link is 0 from cycle C+2
+   * - flits taken in cycles up to C+1
+     - belong to cycle ``bar_cycle`` and carry it as their tag
+   * - release condition met
+     - ``bar_release`` is 1 for one cycle R, and ``bar_cycle`` shows the new cycle number from cycle R
+   * - after ``bar_release`` in cycle R
+     - ``fab_tx_ready`` may be 1 again from cycle R+2
+   * - ``bar_close`` in cycles C+1 to R
+     - ignored and counted in ``BAR_EARLY``
+
+- At the close each link frames the flits it has taken, pads its open frame and records ``next_seq``.
+  Its done flag is cleared in cycle C+2 and set once the recorded value is valid and ``acked`` equals it.
+  A link with no traffic is done as soon as it has recorded.
+- The mask is ``LINK_ENABLE`` as it stood in cycle C. A link enabled later joins at the next close. A
+  link of the mask that is disabled before the release reports done.
+- The release uses only done flags set after the close. When the trailer that carries the last needed
+  ACK is on ``phy_rx`` in cycle 0, ``bar_release`` is 1 in cycle 6 at the latest. The specification's
+  limit is 6 cycles.
+- ``bar_cycle`` is 0 after reset and counts modulo 4096.
+
+Trace bus
+---------
+
+A word on ``trace_in`` in cycle *k* (``trace_in_valid`` at 1) appears on ``trace_out`` in cycle *k+2*,
+exactly once. ``trace_out_valid`` is 0 in every cycle that follows no valid input word.
+
+Registers
+---------
+
+The AHB-Lite slave takes 32-bit word accesses at 12-bit byte addresses. Every register lives on
+``clk_link``, so each access crosses to the link domain and back and takes wait states.
+
+- An access is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are 1.
+- ``ahb_hsize`` other than word, ``ahb_haddr[1:0]`` other than 0, or an unmapped address ends with an
+  ERROR response (two cycles with ``ahb_hresp`` at 1, ``ahb_hreadyout`` 0 then 1). So does any access
+  while the link domain is in reset.
+- A write to a read-only register is ignored and ends with OKAY.
+- Counters are 16 bits, saturate at 0xFFFF, read as zero above bit 15, and clear on any write. When a
+  write meets an event in the same cycle the write wins and the event is not counted.
+
+.. list-table:: Block registers
+   :header-rows: 1
+   :widths: 10 18 8 64
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x000
+     - ``LLR_ID``
+     - RO
+     - [31:16] 0x4C52, [15:8] version 1, [7:0] ``LINKS``
+   * - 0x004
+     - ``LINK_ENABLE``
+     - RW
+     - one bit a link, reset all ones
+   * - 0x008
+     - ``BAR_STATUS``
+     - RO
+     - [11:0] ``bar_cycle``, [16] close pending
+   * - 0x00C
+     - ``BAR_EARLY``
+     - counter
+     - ``bar_close`` pulses ignored
+   * - 0x010
+     - ``BAR_MASK``
+     - RO
+     - mask latched at the last close
+
+Link *n* has its registers at 0x100 + 0x40 *n*.
+
+.. list-table:: Link registers (offset)
+   :header-rows: 1
+   :widths: 10 18 8 64
+
+   * - Offset
+     - Name
+     - Access
+     - Content
+   * - 0x00
+     - ``TIMEOUT``
+     - RW
+     - [15:0] replay timeout in ``clk_link`` cycles, reset 512, 0 stops the timer
+   * - 0x04
+     - ``STATUS``
+     - RO
+     - [7:0] ``next_seq``, [15:8] ``acked``, [23:16] ``expected``, [24] replay active, [25] quiet period
+   * - 0x08
+     - ``RX_TAG``
+     - RO
+     - [11:0] tag of the last accepted data frame
+   * - 0x0C
+     - ``CRC_ERRORS``
+     - counter
+     - frames with a bad CRC
+   * - 0x10
+     - ``SEQ_DROPS``
+     - counter
+     - good frames dropped for their seq
+   * - 0x14
+     - ``STORE_DROPS``
+     - counter
+     - good frames dropped for want of store room
+   * - 0x18
+     - ``NAKS_SENT``
+     - counter
+     - NAKs raised by the receiver
+   * - 0x1C
+     - ``NAKS_RECEIVED``
+     - counter
+     - NAKs inside the window that started a replay
+   * - 0x20
+     - ``TIMEOUTS``
+     - counter
+     - replays started by the timer
+   * - 0x24
+     - ``ACK_WINDOW``
+     - counter
+     - ACK or NAK values outside the window
