@@ -1,0 +1,133 @@
+# DESIGN
+# make passes the folders and inputs, and runs of the scripts by hand take these defaults.
+proc from_environment {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set top sorella_llr
+set build_dir [from_environment FLOW_DIR build/flow]
+set netlist [from_environment FLOW_NETLIST build/synth/sorella_llr.v]
+set func_sdc [from_environment FLOW_SDC constraints/func.sdc]
+set config_header rtl/llr_config.vh
+set threads [from_environment THREADS 8]
+
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {R L SL} {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_master fakeram_256x64
+set macro_lef $platform_dir/lef/$macro_master.lef
+set site asap7sc7p5t
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set rc_script $platform_dir/setRC.tcl
+
+# Slow corner views in every threshold flavour, since repair may take any of them
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+    set lib_dir $platform_dir/lib/NLDM
+    lappend slow_libs $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    lappend slow_libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    lappend slow_libs $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    lappend slow_libs $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+# The SRAM has a typical view only, which func.sdc derates.
+lappend slow_libs $platform_dir/lib/NLDM/$macro_master.lib
+# Fractional drives stay barred as in the platform, and repair adds no flop or clock gate of its own.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
+
+# FLOORPLAN
+# Cells after scan, taps and macros over the core area.
+set utilization 0.62
+# The floorplan check allows this much either way.
+set utilization_tolerance 0.02
+# Core height over width, and the specification's range for it.
+set aspect_ratio 1.10
+set aspect_limits {1.0 1.2}
+set core_margin 2.16
+set links_per_band 4
+# Macro origins snap to the site width and M5 pitch in x, and to the row height and M4 pitch in y,
+# so that the SRAM's M4 pins sit on tracks.
+set macro_snap {0.432 2.16}
+# Rows are cut this far from each SRAM on every side.
+set macro_halo {1.08 1.08}
+# Room on each SRAM's pin side for its replay registers, merge register and hold buffers.
+set macro_channel 10.8
+# Each link's replay registers and merge register, held in its SRAM's pin channel.
+set channel_cells {*.u_replay_ram.*_q* *.u_merge.merge_*}
+# Placement density ceiling in the pin channels, in percent, to keep room for hold buffers.
+set channel_density 55
+# The band's four SRAMs, with their channels, are centred on this fraction of the core width.
+set macro_row_center 0.5
+# Trace stages, found by instance name, with the edge they stand on.
+set trace_stages {
+    north {u_trace_pipe.*first_*}
+    south {u_trace_pipe.*second_*}
+}
+set trace_region_density 0.45
+# Registers within this many cells of a PHY pin stand along the west edge in the link's stripe.
+# Fabric registers are left to the placer: held along the east edge, they drew the receive store's
+# read mux there, and global route overflowed that edge by over 2,600 tracks.
+set port_register_edges {phy west}
+set port_register_depth 2
+set port_region_density 0.45
+
+# PINS
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+# Each trace bit enters and leaves at the same x, centred on this fraction of the die width.
+set trace_pin_layer M5
+set trace_pin_pitch 0.096
+set trace_pin_center 0.5
+set clock_pin_layer M4
+set pin_corner_avoidance 4.0
+
+# POWER
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.544 pitch 21.6 offset 2.0}
+set strap_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set strap_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 6.0}
+set macro_strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 1.0}
+# The SRAM grid reaches half way into the row halo, so the rails at the halo's edge still meet core straps.
+set macro_grid_halo 0.54
+# Cut pitches that keep pdngen's via arrays inside the deck's V6, V7 and V8 spacing.
+set cut_pitch_m6_m7 {0.078 0.078}
+set cut_pitch_m7_m8 {0.078 0.078}
+set cut_pitch_m8_m9 {0.114 0.114}
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# SCAN
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+# Reset synchronizers pass the reset pin through in test mode and keep plain flops.
+set scan_exclude {*u_reset_sync_*}
+set sync_first_stage {*.first_q$*}
+set scan_masters {SDFH*}
+# Repair may put these on chain nets.
+set repeater_masters {BUF* HB* INV* CKINV*}
+set scan_enable_port scan_en
+set scan_max_flops 1200
+# Chains by clock domain, on consecutive scan_in and scan_out bits from 0.
+set scan_domains {clk_link {2 * LINKS + 1} clk_ahb 1}
+
+# PLACEMENT
+set signal_layers M2-M7
+set clock_layers M4-M7
+set routing_adjustment 0.25
+set place_density 0.68
+# Ports that func.sdc holds by case analysis, with their values.
+set held_ports {scan_en 0 test_mode 0}
+set setup_margin 0
+
+# REPORTS
+set report_paths 20
