@@ -83,7 +83,7 @@ Ports
      - ``SCAN_CHAINS``
      - south
      - ``clk_test``
-     - chain outputs (0 in the RTL, connected when the chains are stitched)
+     - chain outputs (0 in the RTL, the last flop of each chain once stitched, unspecified in ``func``)
    * - ``phy_tx_valid``
      - out
      - ``LINKS``
