@@ -6,10 +6,11 @@ THREADS ?= 8
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/route.mk
 include model/model.mk
 include scripts/checks.mk
 
-.PHONY: help lint bench mutants early check-floorplan ci signoff
+.PHONY: help lint bench bench-bad mutants early ci signoff check-flow-place check-flow-route check-flow-bad
 
 help:
 	@echo "targets: lint bench mutants synth place early check-floorplan model ci signoff"
@@ -33,3 +34,29 @@ ci:
 
 signoff:
 	signoff run $(CONFIG) --out build/signoff/full
+
+# FLOW GATES
+# The placed and the routed design against the CI gates: unconstrained endpoints, names in the SDC that
+# match nothing, illegal macros, supplies, slack, unrouted nets and router DRC markers. A failed item
+# passes only when signoff/pending lists it.
+check-flow-place: $(FLOW_DIR)/8_place.sum
+	PNR="$(PNR)" FLOW_DIR=$(FLOW_DIR) scripts/check_flow.sh 8_place build/ci/check_flow_place.log
+
+check-flow-route: $(FLOW_DIR)/13_finish.sum
+	PNR="$(PNR)" FLOW_DIR=$(FLOW_DIR) CHECK_SPEF=$(FLOW_DIR)/final.spef CHECK_ROUTED=1 \
+		scripts/check_flow.sh final build/ci/check_flow_route.log $(FLOW_DIR)/reports/12_route_drc.rpt
+
+# A placed copy with a mirrored SRAM and a cell off VDD, and an SDC with a name that matches nothing and
+# the setup uncertainty raised past the slack, must fail on exactly those items.
+check-flow-bad: $(FLOW_DIR)/8_place.sum
+	@mkdir -p build/ci
+	BAD_DB=build/ci/flow_bad.odb $(PNR) tests/cases/flow_bad/break.tcl > build/ci/flow_bad_break.log 2>&1
+	PNR="$(PNR)" FLOW_DIR=build/ci CHECK_SDC=tests/cases/flow_bad/func_bad.sdc \
+		scripts/check_flow.sh flow_bad build/ci/check_flow_bad.log > build/ci/check_flow_bad.txt; \
+		status=$$?; cat build/ci/check_flow_bad.txt; test $$status -ne 0
+	@while read -r line; do grep -q "^$$line" build/ci/check_flow_bad.txt || { echo "missing: $$line"; exit 1; }; done \
+		< tests/cases/flow_bad/expected.txt
+
+# The bench on a copy of the RTL with the NAK bit left set must end in BENCH FAIL.
+bench-bad:
+	bash scripts/bench_bad.sh

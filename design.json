@@ -76,7 +76,8 @@
       "+test=registers",
       "+test=reset_link",
       "+test=reset_ahb",
-      "+test=trace"
+      "+test=trace",
+      "+test=quiet_edge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -41,7 +41,7 @@ Ports
      - 1
      - south
      -
-     - 500 MHz register bus clock, asynchronous to ``clk_link``
+     - register bus clock up to 500 MHz, asynchronous to ``clk_link``
    * - ``clk_test``
      - in
      - 1
@@ -234,7 +234,8 @@ Link domain reset
   crossing. The replay buffer SRAMs are not cleared.
 - ``bar_ready`` is 0 while the barrier is in reset and 1 otherwise.
 - After the release every link keeps a quiet period of ``QUIET_CYCLES`` (256) cycles. During it the link
-  sends nothing on ``phy_tx``, discards every flit on ``phy_rx``, and holds ``fab_tx_ready`` at 0. This
+  sends nothing on ``phy_tx``, discards every flit on ``phy_rx``, and holds ``fab_tx_ready`` at 0. A
+  frame with any flit received during the quiet period is dropped whole, without a NAK or a count. This
   removes frames that were in flight on the board when the partners were reset. The period covers the
   longest one-way flight (108 cycles), both PHYs' latency and the skew between the partners' resets.
 - ``trace_out_valid`` is 0 from the fifth edge after ``rst_link_n`` falls until a valid word has passed
@@ -299,9 +300,9 @@ Transmitter
 - A data frame takes the sequence number ``next_seq`` when its first flit is written to the replay
   buffer, and ``next_seq`` then counts up modulo 256. The window holds 32 frames: a new frame starts only
   while ``next_seq - acked`` (modulo 256) is below 32. Frame *s* is stored in replay slot ``s[4:0]``.
-- A control frame carries the current ACK and NAK. It is sent whenever the ACK or NAK to report has
-  changed since the last trailer sent and no data frame is on the wire or ready to start. A duplicate
-  received frame counts as such a change.
+- A control frame carries the current ACK and NAK. It is sent when the ACK or NAK to report has changed
+  since the last trailer sent and no data frame is on the wire or ready to start, and only then. A
+  duplicate received frame counts as such a change.
 - The ACK field of every trailer is the receiver's expected sequence number at the time the trailer
   leaves. The NAK bit is 1 in exactly one trailer for each NAK that the receiver raises.
 - ``acked`` is the oldest unacknowledged sequence number. A received ACK value *a* moves ``acked`` to *a*
