@@ -1,5 +1,8 @@
 include = "signoff/sorella_llr.limits.toml"
 design = "design.json"
+# The timing audit asks the timer about each of the 3,800 ports in turn, which takes about an hour a
+# mode and corner at this size.
+patience = 3
 
 [files]
 synth = "build/synth/sorella_llr.v"
