@@ -71,3 +71,329 @@ Units
 The register crossing follows the register-bus crossing of the Hazard3 JTAG-DTM sources
 (``hazard3_jtag_dtm_core`` and its asynchronous bus bridge): a request and an acknowledge, each through
 a two-flop synchronizer, with the address, data and response held stable while they cross.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 14 54
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``clk_link``
+     - PHY transmit PLL
+     - 740.7 ps
+     - links, fabric, barrier, trace bus and the registers
+   * - ``clk_ahb``
+     - control fabric
+     - 2 ns
+     - AHB slave and the AHB half of the register crossing, asynchronous to ``clk_link``
+   * - ``clk_test``
+     - test pin
+     - 5 ns
+     - scan shift, through the root mux of each tree
+
+Mode ``func`` runs ``clk_link`` and ``clk_ahb`` with ``test_mode`` and ``scan_en`` at 0. Mode ``shift``
+runs ``clk_test`` alone with both at 1. Only the register crossing and the reset synchronizers join the
+two functional clocks.
+
+- ``clk_link`` enters on the west edge at mid-height. The test clock mux stands at the root and one tree
+  reaches every register and SRAM clock pin. Insertion delay at SS must be 380 ps or less, and the skew
+  among sinks at nominal latency 60 ps or less.
+- Scheduled offsets stay within 80 ps of nominal and are listed in the skew schedule with the path and
+  reason. The SRAM clock pins run early, because the fakeram inputs need 50 ps of hold at every corner
+  and the read data path gains the same time. Any other offset needs a failing path in a run record.
+- Clock gates (``llr_clock_gate``, an ICG with its test enable on ``scan_en``) gate each 64-bit slot of
+  the receive store and each 64-bit group of the trace data stages. The trace valid bits stay on the free
+  clock with their reset, so the trace bus resets cleanly and presents each word once.
+
+Resets
+------
+
+Both resets are synchronized for assertion and for release by two plain flops on their own clock, and
+in test mode the pin passes straight through. A synchronized reset clears the handshake port registers
+first (``ports_off``) and the logic behind them one cycle later (``reset``). Each link registers both
+once more locally, which keeps that order. So no port output changes between clock edges, and no port
+takes a transfer while the logic behind it is in reset.
+
+- A reset of ``clk_link`` alone clears every link, the barrier, the register file and the link half of
+  the crossing. The SRAM contents are kept, since a replay reads only slots written since the reset.
+- After the reset, and after a link is enabled, the link keeps a quiet period of 256 cycles. It sends
+  nothing and discards every received flit, so frames still in flight on the board are not taken as new
+  data. The longest one-way flight is 108 cycles, which leaves 148 cycles for both PHYs' latency and the
+  skew between the partners' resets.
+- A reset of ``clk_ahb`` alone clears the AHB slave and, through a synchronizer on each clock, both halves
+  of the crossing. Link traffic goes on. A half starts no request until it sees the other half out of
+  reset and idle, so an acknowledge from an access cut by the reset is never taken for a new one.
+- ``ahb_hreadyout`` is 0 while the AHB side is in reset, and the address phase is still captured, so a
+  transfer in the first cycle after ``rst_ahb_n`` rises is served. ``bar_ready`` qualifies ``bar_close``.
+
+Transmit and receive
+--------------------
+
+The framer starts a frame when a fabric flit is available and the window has room, and closes it after
+seven flits or at the first cycle with no flit, padded with zeros. Each payload flit is written to the
+replay buffer as it is sent, and the trailer entry (seq, count, tag) goes to word 7 of the slot. The
+count of each slot is also kept in flops, because a replay needs it before word 7 is read.
+
+The intake holds three flits, so ``fab_tx_ready`` is a register that does not depend on the replay
+decision of the same cycle. It falls only when the intake fills, during the quiet period, a replay, a
+barrier close or a reset. A full window stops the framer but not ``fab_tx_ready``; dropping ready on a
+full window closed the frame that filled it short and cost about a fifth of the throughput.
+
+The receiver stores every payload position of a frame in one of two 7-flit buffers, taking them in
+turn. A frame is stored whole when each of its seven positions found a free slot, padding included, so
+a buffer never holds two accepted frames. The checker accepts only frames stored whole. A frame dropped
+for want of room is neither acknowledged nor NAKed, so the transmitter resends it.
+
+The checker's accept decision needs the store's fit flag from the east end of the stripe, so it is
+registered in cycle 3, one cycle after ``ack_seen``. The acknowledgment path to the transmitter uses
+``ack_seen`` in cycle 2 and is not delayed by it.
+
+Pipeline and latency budgets
+----------------------------
+
+Cycle 0 is the cycle in which the trailer holding the NAK or ACK is on ``phy_rx``. A register loaded at
+the edge that starts cycle *k* drives its output in cycle *k*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 42
+
+   * - Cycle
+     - NAK to first replayed flit (limit 9)
+     - Last ACK to ``bar_release`` (limit 6)
+   * - 1
+     - PHY input register
+     - PHY input register
+   * - 2
+     - CRC final and seq check, ``ack_seen`` and ``nak_seen`` registers
+     - CRC final, ACK decoded
+   * - 3
+     - pointer loop loads the buffer address (the cut frame's word 7, or idle); the framer stops
+     - ``acked`` and the link's done flag
+   * - 4
+     - buffer writes the cut frame's trailer entry; address moves to the first replay word
+     - band AND of done flags
+   * - 5
+     - buffer read
+     - block AND
+   * - 6
+     - merge register at the macro pins
+     - ``bar_release`` output register
+   * - 7
+     - trailer, CRC and PHY output register at the west edge: first replayed flit on ``phy_tx``
+     -
+
+The schedule is the same whether or not a frame was cut, so both latencies are fixed: 7 cycles and 6
+cycles. The spare stage that the budget allowed for the run west is not used. A new flit goes from the
+intake to the buffer's write data register, to the merge register a cycle later and to ``phy_tx`` a cycle
+after that. A replayed word reaches the merge register one cycle later than a new flit would, so the
+framer leaves one idle buffer cycle after the last replay read and the wire shows no gap there.
+
+The pointer loop chooses between a NAK, a timeout and the next replay word and loads the SRAM address
+register in one cycle, with every select input registered.
+
+Sizes and margins
+-----------------
+
+Window
+~~~~~~
+
+The 32-frame window lasts 256 cycles at one frame every 8 cycles. A frame's first flit is written to the
+buffer 9 cycles before its trailer leaves ``phy_tx``. Its trailer reaches the partner 108 cycles later,
+the partner's ``expected`` moves in cycle 3, and the next trailer that the partner sends carries it,
+after at most 8 cycles of waiting and one of pipeline. That trailer takes another 108 cycles, and the
+local ``acked`` moves in its cycle 3. So the slot is free 240 cycles after its first write, and frame
+S+32 needs it 256 cycles after frame S at full rate: 16 cycles to spare, of which the framer's window
+decision takes one. At 113 cycles each way full rate still holds.
+
+Throughput
+~~~~~~~~~~
+
+Seven payload flits in eight cycles give 125 frames per 1000 cycles on a saturated link. Control frames
+are sent only when no data frame is ready, so under saturation every trailer carries the ACK and the
+wire carries no control frames. The testbench's workload run measures the figure at the receive side
+with the 216-cycle round trip.
+
+Replay read path
+~~~~~~~~~~~~~~~~
+
+The fakeram read takes 218 ps typical, and sign-off derates its typical-only view by 10%, to 240 ps. The
+merge register stands in the SRAM's pin channel, so the read data crosses only the channel and a 2:1
+select. Of the 718.7 ps left after the 22 ps uncertainty, that leaves about 450 ps for the select, the
+wire and the flop's setup. The address register also sits in the channel, driven by the pointer loop.
+
+Link count and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The trial synthesis at ``LINKS`` = 12 gave 92,078 cells, about 7,300 a link and 4,300 shared, against the
+plan's estimate of 6,300 a link. Most of the difference is the receive store (2,000 cells) and the two
+CRC steps of the merge. ``LINKS`` = 10 gives 76,887 cells, the count nearest 77,000, so the block has
+10 links in three bands: two of four links and one of two. The last band shares its height between its
+two links.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value at ``LINKS`` = 10
+   * - synthesized cells
+     - 76,887
+   * - flops (scan flops after the swap)
+     - 21,885, plus 4 reset synchronizer flops
+   * - SRAMs
+     - 10, 16.72 x 42 um each
+   * - die
+     - 180.576 x 198.720 um (height over width 1.10)
+   * - core
+     - 176.256 x 194.400 um at 62% utilization after scan, taps and macros
+   * - scan chains
+     - 21 on ``clk_link`` of 1,036 or 1,037 flops, one on ``clk_ahb`` of 127
+   * - SRAM power in the IR run
+     - 30 mW (3 mW each)
+
+Floorplan
+---------
+
+The floorplan scripts take ``LINKS`` from the netlist and find every object by query. The die is sized
+for 62% utilization (standard cells after the scan swap, taps and SRAMs over the core) with height over
+width 1.10.
+
+- The links stand in bands of four from north to south, ``ceil(LINKS/4)`` bands of equal height. Link
+  *n* is in band *n*/4, and each link is a west-to-east stripe of its band. A band with fewer than four
+  links shares its height among the links it has, so the last band at ``LINKS`` = 10 has two stripes.
+- A band's SRAMs stand upright in one row across the middle of the band, link *n* in column *n* mod 4
+  from the west, in orientation R0 only. Their M4 pins then face west, toward the PHY, on track. Each
+  SRAM has a 10.8 um pin channel on its west side that holds its link's address, write data and merge
+  registers, at a placement density of 55% to leave room for hold buffers. Rows are cut 1.08 um from
+  every SRAM edge.
+- PHY pins are on the west edge and fabric pins on the east edge, each at its link's stripe height, so
+  each bus runs straight across. The PHY registers are held along the west edge in their stripe. The
+  fabric registers are left to the placer (run record r03).
+- ``clk_link`` enters on the west edge at mid-height. The AHB port, barrier, ``clk_ahb``, ``clk_test``,
+  resets, ``test_mode``, ``scan_en`` and the scan ports are on the south edge.
+- The trace bus enters on the north edge and leaves on the south edge in one x range at the middle of
+  the die, one bit every 0.096 um on M5, so each bit runs straight. Stage 1 is held in a strip along the
+  north edge and stage 2 in a strip along the south edge, and the hop between them is buffered in the
+  rows it crosses. Because the stages are far apart, the stage-to-stage path is not hold-critical.
+- Signals use M1 to M7. Over an SRAM only M5 to M7 pass, so east-west wiring across a SRAM row uses M6
+  and the rows beside the macros. The band's crossing demand is checked at global route in run r03.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - standard cell rails
+   * - M5, M6
+     - straps every 5.4 um, and M5 straps every 2.7 um over each SRAM to reach its M4 supply pins
+   * - M7
+     - straps every 21.6 um, joining M6 to the mesh
+   * - M8, M9
+     - mesh of 1.6 um straps every 21.6 um, block supply pins on M9
+
+The via arrays between M6 and M9 use cut pitches that keep them inside the deck's V6 to V8 spacing. The
+IR-drop run takes 3 mW for each SRAM, 30 mW in all, and feeds the mesh at bump positions on M9.
+
+Scan
+----
+
+Every flop except the four reset synchronizer flops is swapped for an SDFH scan flop after the
+floorplan, and the chains are stitched by location after the first global placement. A chain stays
+inside one clock tree, holds at most 1,200 flops and never ends on a synchronizer's first stage. Each
+chain goes up the west half of its strip and back down the east half, so that it starts and ends near
+the south-edge scan pins.
+
+Protocol models
+---------------
+
+The frame and replay rules were model-checked in Murphi before the framer, merge, checker and retry
+controller were written. ``make model`` runs them outside CI, each run under five minutes on four
+threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 15 15
+
+   * - Run
+     - Scope
+     - States
+     - Result
+   * - ``link_pair``
+     - two ends, window 2, seq modulo 8, a lossy FIFO channel of depth 2 that corrupts, loses and cuts
+       frames, a two-frame store with back-pressure, one reset with the quiet rule
+     - 4,049,930
+     - pass
+   * - ``link_both``
+     - data both ways (window 1 at end B), seq modulo 4, channel depth 1, no back-pressure, no reset
+     - 6,709,760
+     - pass
+   * - ``link_barrier``
+     - three abstract links (next and acked pointers only), enable mask, close and release, one reset
+     - 6,177,280
+     - pass
+   * - ``pipe``
+     - one transmitter cycle by cycle: framer, replay buffer port schedule, per-slot counts, pointer
+       loop and merge, with NAKs and timeouts at every flit position
+     - 1,336,178
+     - pass
+   * - ``link_no_quiet``
+     - ``link_pair`` without the quiet rule
+     - 27
+     - counterexample, as required
+   * - ``pipe_no_cut_trailer``
+     - ``pipe`` without the cut frame's trailer entry
+     - small
+     - counterexample, as required
+
+The models check that a replay slot is never reused while its frame is unacknowledged, that every
+delivered payload is the one sent with its seq, in order and once, and that from every state a point
+with everything acknowledged and the barrier open can still be reached. A message that a state does not
+expect is an error. Each run also requires a set of scenarios to be reached, among them a seq wrap, a
+cut at each flit position, a NAK and a timeout during a replay, a duplicate acknowledged again, a full
+store, an old frame arriving while quiet and an enable changed between close and release.
+
+What the models leave out:
+
+- The window is 2 and seq counts modulo 4 or 8, in place of 32 and 256. CRC, tags and trailer contents
+  are not modelled.
+- Frames are whole messages in the message model, so a frame cut by a gap counts as lost.
+- ``link_both`` has a window of 1 at end B, because window 2 at both ends passed 36 million states in
+  five minutes without finishing.
+- The barrier runs on abstract links. The barrier reads only each link's pointers, and an abstract link
+  can make every move that a real one can, so this covers the pair's case, but the two are not in one run.
+- Liveness assumes no fairness, so a fabric saturated forever that never lets a control frame out is not
+  covered. The bench's one-way run covers it.
+- The pipeline model has no receive side, no CRC and no fabric handshake, and its trailers arrive at
+  least 3 cycles apart, where the real link has 8.
+
+Decisions that the models forced, now part of the rules:
+
+- The NAK bit goes in exactly one trailer. If that trailer is lost, the timeout recovers. A NAK not yet
+  sent is withdrawn when the expected frame arrives.
+- A NAK whose value equals ``next_seq`` acknowledges only, with no replay.
+- A NAK or timeout during a replay aborts the frame on the wire and restarts from the new oldest
+  unacknowledged frame. If an ACK passes the replay pointer, the pointer moves to ``acked``.
+- The need for a control frame is raised by a move of ``expected``, a new NAK or a duplicate, and
+  cleared by any trailer that leaves. An aborted control frame does not clear it.
+- The per-slot count is written when a payload word's address is loaded, so a cut in cycle 3 sees every
+  word issued up to cycle 2. Written a stage later, the cut frame's trailer entry came out one word short.
+- The words of a cut frame already in the pipe are sent, so the words written are the words sent. The
+  gap falls in cycle 6 and the replay starts in cycle 7.
+- The replay timeout must exceed the round trip plus the wait for a trailer, about 256 cycles, or every
+  replay restarts before its ACK returns and the link livelocks. The reset value is 512.
+
+The counterexamples found on broken rules became testbench checks: old frames after a reset
+(``reset_link`` and ``quiet_edge``), a cut at every flit position (``nak_positions``), a lost control
+frame that makes a duplicate (``errors``), and stale done flags and the latched mask (``barrier``). The
+window off by one has no bench check of its own.

@@ -1,0 +1,114 @@
+Integration notes
+=================
+
+These notes are for placing ``sorella_llr`` in the chip. The ports and their behaviour are specified
+in the Sorella-LLR interface note, and the structure in the Sorella-LLR block specification.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the finished layout to ``build/flow/views/``, and ``make gds`` the
+GDS to ``build/flow/final.gds``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Content
+   * - GDS
+     - the routed block with the kit's cells; the ten ``fakeram_256x64`` stay empty cells, to be
+       replaced by the memory's own layout
+   * - LEF
+     - abstract with pins on their edges and obstructions on M1 to M7
+   * - Liberty
+     - timing models at SS, TT and FF, each written in a session of its own from an SDC without the
+       driving cells, so that no corner's delays leak into another's view
+   * - netlist
+     - the routed netlist with the scan chains
+   * - SPEF
+     - parasitics extracted from the routed layout
+   * - SDC
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
+   * - skew schedule
+     - ``flow/skew_schedule.tsv``: each scheduled clock offset with its path and reason
+
+Clocks and resets
+-----------------
+
+- ``clk_link`` enters on the west edge at mid-height. Its tree starts at the test clock mux beside the
+  pin, so the chip-level clock should arrive there with its own balanced latency.
+- ``clk_ahb`` is asynchronous to ``clk_link``. Only the register crossing and the reset synchronizers
+  join them.
+- ``test_mode`` is static. It must only change while both functional clocks are stopped, because it
+  selects the root clock muxes.
+- Both resets may be asserted at any time. The block synchronizes assertion and release, so the fabric
+  sees its handshake outputs fall at a clock edge.
+- Link partners must be reset together, or enabled together through ``LINK_ENABLE``. After either,
+  each link is quiet for 256 cycles. That covers a one-way flight of up to 108 cycles plus the partners'
+  PHY latency and reset skew; longer board links need a longer quiet period.
+- ``bar_close`` is taken only in a cycle with ``bar_ready`` at 1. A barrier controller that pulses
+  ``bar_close`` right after a reset must hold it until ``bar_ready`` rises.
+- A register write caught by a reset of ``clk_ahb`` is done whole or not at all, provided the bus
+  master keeps its write data through the reset, as a master's data register does.
+
+Port timing
+-----------
+
+The port budgets count from the mean clock arrival at the block's registers, so the chip's clock tree
+must be balanced to that arrival at the pins. Every input is registered within a short distance of its
+pin, and every output comes from a register, apart from the scan chain ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Ports
+     - Input (ps)
+     - Output (ps)
+     - Clock
+   * - ``phy_*``
+     - 270
+     - 260
+     - ``clk_link``
+   * - ``fab_*``
+     - 340
+     - 360
+     - ``clk_link``
+   * - ``trace_*``
+     - 300
+     - 300
+     - ``clk_link``
+   * - ``bar_*``
+     - 400
+     - 400
+     - ``clk_link``
+   * - ``ahb_*``
+     - 900
+     - 900
+     - ``clk_ahb``
+   * - ``scan_*`` in ``func``
+     - 400
+     - 400
+     - ``clk_link``, the last chain ``clk_ahb``
+   * - every port in ``shift``
+     - 1,000
+     - 1,000
+     - ``clk_test``
+
+The specification sets no budget for the scan ports. We give them the barrier's 400 ps in ``func``,
+where they carry no traffic, and a fifth of the ``clk_test`` period in ``shift``.
+
+Scan
+----
+
+Every flop except the four reset synchronizer flops is a scan flop. There are 22 chains: 21 on the
+``clk_link`` tree of 1,036 or 1,037 flops and one on the ``clk_ahb`` tree of 127 flops. Chain *i* runs
+from ``scan_in[i]`` to ``scan_out[i]``. ``SDFHx1`` has only a QN output, so a chain inverts once for
+each flop. The chain lengths and their inversion are printed by ``make check-scan``.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, on an M8 and M9 mesh of 1.6 um straps at a 21.6 um
+pitch. The chip's bumps or its upper grid feed it on M9. The IR-drop run takes 3 mW for each SRAM.
