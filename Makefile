@@ -17,7 +17,8 @@ help:
 
 # RTL AND BENCH
 lint:
-	verilator --lint-only -Wall -Irtl --top-module sorella_llr $(RTL_FILES) $(KIT_CELL_MODELS)
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps -Irtl --top-module sorella_llr scripts/lint.vlt \
+		$(RTL_FILES) $(KIT_SRAM_MODEL) $(KIT_RTL_CELLS)
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -32,8 +33,14 @@ early: $(PLACED_DEF)
 ci:
 	bash scripts/ci_checks.sh
 
-signoff:
-	signoff run $(CONFIG) --out build/signoff/full
+# A whole sign-off of the last layout, rebuilt from the sources first, then the project's own checks on
+# the same layout. A failed check shows in the verdict; the checks run either way.
+FINAL_CHECKS = CHECK_DB=$(FLOW_DIR)/final.odb CLOCK_DB=$(FLOW_DIR)/final.odb CHECK_NETLIST=$(FLOW_DIR)/final.v \
+	CLOCK_SPEF=$(FLOW_DIR)/final.spef LATENCY_LOGS=build/signoff/full/bench
+
+signoff: $(FINAL_GDS) views
+	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/full; status=$$?; \
+		$(MAKE) checks $(FINAL_CHECKS) || status=1; exit $$status
 
 # FLOW GATES
 # The placed and the routed design against the CI gates: unconstrained endpoints, names in the SDC that
