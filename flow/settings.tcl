@@ -131,3 +131,81 @@ set setup_margin 0
 
 # REPORTS
 set report_paths 20
+
+# CORNERS
+# Hold is repaired at the fast corner alongside the slow one. The SRAM's typical view serves both.
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+    set lib_dir $platform_dir/lib/NLDM
+    lappend fast_libs $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz
+    lappend fast_libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
+    lappend fast_libs $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz
+    lappend fast_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+    lappend fast_libs $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz
+}
+lappend fast_libs $platform_dir/lib/NLDM/$macro_master.lib
+# The typical corner serves only the hand-off views.
+set typical_libs {}
+foreach lib $slow_libs {
+    lappend typical_libs [string map {_SS_ _TT_} $lib]
+}
+set extraction_rules $platform_dir/rcx_patterns.rules
+set shift_sdc constraints/shift.sdc
+
+# CLOCK TREE
+set skew_schedule flow/skew_schedule.tsv
+# The platform prices clock wires at 51 ohm/um, while the tree's trunks run on M5 at 19.
+set clock_wire_layer M5
+set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+# Root clock muxes, each moved to the centre of its registers before the tree is built.
+set root_muxes {clk_link u_clock_mux_link.u_mux clk_ahb u_clock_mux_ahb.u_mux}
+# Each early tap is a buffer fed from a tree net within reach, whose delay is first taken as given
+# and then measured. A micron of wire to the feeding net counts as this many ps of offset error.
+set tap_buffer BUFx4f_ASAP7_75t_SL
+set tap_delay 20.0
+set tap_reach 30.0
+set tap_wire_cost 0.3
+set tap_rounds 4
+set tap_tolerance 8.0
+set hold_margin 5
+set cts_setup_margin 15
+# Input ports get a slow buffer, which pays part of the hold that their zero minimum delay asks for.
+set input_port_buffer BUFx2_ASAP7_75t_R
+# Design repair keeps this share of the slew and capacitance limits, in percent, for the difference
+# between the flow's extraction and sign-off's.
+set slew_margin 10
+set cap_margin 10
+# Hold repair names its buffers so.
+set hold_buffer_pattern hold*
+
+# GLOBAL ROUTE
+# Share of each signal layer's tracks that the global router leaves to detailed routing.
+set groute_adjustment 0.20
+# Repair on global routes aims at these margins, ahead of what detailed routing takes.
+set groute_setup_margin 15
+set groute_hold_margin 3
+
+# DETAILED ROUTE
+# Signals stay on M1 to M7, and M8 and M9 carry only the supply mesh.
+set route_bottom_layer M1
+set route_top_layer M7
+
+# FINISH
+# Plain fillers only, since decap cells added after routing can break spacing to the wires. Each
+# threshold flavour needs its own, to match its neighbours' implant.
+set filler_masters {}
+foreach vt {R L SL} {
+    lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# ECO
+# Routed timing is repaired only where it misses these margins, in one round of incremental routing.
+set eco_setup_margin 0
+set eco_hold_margin 2
+# Early taps further than this from their offset on extracted wires are fed anew.
+set eco_tap_tolerance 15.0
+
+# VIEWS
+# Each corner's timing model comes from a session of its own.
+set view_corners {SS slow_libs TT typical_libs FF fast_libs}

@@ -1,0 +1,114 @@
+source flow/common.tcl
+source flow/timing.tcl
+open_scenes 12_route
+use_layout_settings
+read_spef $build_dir/12_route.spef
+read_tree_constraints
+
+set block [ord::get_db_block]
+
+# CHANGED NETS
+# Nets whose pins changed, and the nets of cells that moved, lose their wires and are routed again
+# from incremental global routes. A change of threshold flavour keeps the cell's layout and pins, so
+# its wires stay.
+proc footprint {inst} {
+    regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} name
+    return [list [$inst getLocation] [$inst getOrient] $name]
+}
+
+proc net_pins {net} {
+    set pins [lmap bterm [$net getBTerms] {$bterm getName}]
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+
+proc drop_wire {net} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        return 1
+    }
+    return 0
+}
+
+# TAPS
+# Early taps that routing has moved too far from their offsets are fed anew.
+global_route -start_incremental
+set retuned [move_taps $eco_tap_tolerance]
+foreach net $retuned {
+    drop_wire $net
+}
+
+set setup_misses 0
+set hold_misses 0
+foreach scene $scenes {
+    if {[worst_slack -max -corner $scene] < $eco_setup_margin} {
+        incr setup_misses
+    }
+    if {[worst_slack -min -corner $scene] < $eco_hold_margin} {
+        incr hold_misses
+    }
+}
+
+# REPAIR ON THE ROUTED DATABASE
+set rerouted [llength $retuned]
+if {$setup_misses + $hold_misses > 0} {
+    set cells_before {}
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] [footprint $inst]
+    }
+    set nets_before {}
+    foreach net [$block getNets] {
+        dict set nets_before [$net getName] [net_pins $net]
+    }
+
+    if {$setup_misses > 0} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+    }
+    if {$hold_misses > 0} {
+        repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp
+    }
+    detailed_placement
+
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [footprint $inst]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            incr rerouted [drop_wire [$iterm getNet]]
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+            incr rerouted [drop_wire $net]
+        }
+    }
+    puts "eco: $rerouted nets to route again"
+}
+global_route -end_incremental
+
+set violations 0
+if {$rerouted > 0} {
+    detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+        -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+    set violations [detailed_route_num_drvs]
+}
+
+# The database is saved ahead of extraction, which drops the router's patches.
+save_stage eco
+if {$setup_misses + $hold_misses + [llength $retuned] > 0} {
+    extract_for_timing $build_dir/eco.spef
+    read_tree_constraints
+}
+
+report_stage eco
+set summary [open $build_dir/reports/eco_summary.txt a]
+puts $summary "scenes_missing_setup $setup_misses"
+puts $summary "scenes_missing_hold $hold_misses"
+puts $summary "taps_moved [llength $retuned]"
+puts $summary "nets_rerouted $rerouted"
+puts $summary "router_violations $violations"
+close $summary

@@ -1,0 +1,352 @@
+# SESSIONS IN BOTH MODES AT TWO CORNERS
+# Stages from the clock tree on time both modes, setup at SS and hold at SS and FF, as sign-off does.
+# The shift mode brings the paths between the two trees, which clk_test reaches through both muxes.
+set modes [list func $func_sdc shift $shift_sdc]
+set corners {SS slow_libs FF fast_libs}
+set scenes {}
+foreach {mode sdc} $modes {
+    foreach {corner libs} $corners {
+        lappend scenes ${mode}_$corner
+    }
+}
+
+proc open_scenes {name} {
+    foreach {corner libs} $::corners {
+        foreach lib [set ::$libs] {
+            read_liberty $lib
+        }
+    }
+    read_db $::build_dir/$name.odb
+    foreach {mode sdc} $::modes {
+        set_mode $mode
+    }
+    foreach {mode sdc} $::modes {
+        foreach {corner libs} $::corners {
+            define_scene ${mode}_$corner -mode $mode -liberty [set ::$libs]
+        }
+    }
+    set_mode func
+}
+
+proc use_layout_settings {} {
+    source $::rc_script
+    set_wire_rc -clock -layer $::clock_wire_layer
+    set_dont_use $::dont_use_cells
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc read_mode_constraints {} {
+    foreach {mode sdc} $::modes {
+        read_sdc -mode $mode $sdc
+    }
+}
+
+# Behind the tree the port budgets count from the mean clock arrival, so the constraints are read once
+# the wires are known and the clocks propagate.
+proc read_tree_constraints {} {
+    set ::clock_tree_built 1
+    foreach {mode sdc} $::modes {
+        read_sdc -mode $mode $sdc
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode func
+}
+
+# The ports that the modes hold constant still need buffer trees, so design repair sees them free.
+# Reading the constraints again holds them once more.
+proc repair_design_free {} {
+    foreach {mode sdc} $::modes {
+        set_mode $mode
+        unset_case_analysis [get_ports [dict keys $::held_ports]]
+    }
+    set_mode func
+    repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+    read_tree_constraints
+}
+
+# CLOCK NETWORK
+# Nets from a root mux's output through the tree's buffers and inverters, with their count of
+# inversions. Registers and macros end the walk, and clock gates too unless asked to pass them.
+proc tree_nets {mux_name {through_gates 0}} {
+    set block [ord::get_db_block]
+    set root [[[$block findInst $mux_name] findITerm Y] getNet]
+    set found [list $root 0]
+    set queue [list [list $root 0]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue entry]
+        lassign $entry net inversions
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            set gate [expr {$through_gates && [string match ICG* [$master getName]]
+                && [[$iterm getMTerm] getName] eq "CLK"}]
+            if {![$iterm isInputSignal] || !($gate || [regexp {^(BUF|INV|CKINV)} [$master getName]])} {
+                continue
+            }
+            set output [[$iterm getInst] findITerm [expr {$gate ? "GCLK" : "Y"}]]
+            if {[$output getNet] eq "NULL"} {
+                continue
+            }
+            set next [expr {[string match BUF* [$master getName]] ? $inversions : $inversions + 1}]
+            lappend found [$output getNet] $next
+            lappend queue [list [$output getNet] $next]
+        }
+    }
+    return $found
+}
+
+# Latency of a pin at SS, midway between its early and late arrival, so that the derates cancel.
+# The pin's own properties would mix the corners.
+proc pin_latency {pin} {
+    with_output_to_variable text {report_arrival -scene func_SS -digits 3 $pin}
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Parasitics of the routed wires reach the timer through a SPEF file, which serves every scene.
+proc extract_for_timing {spef} {
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $spef
+    read_spef $spef
+}
+
+# Register and macro clock pins of a clock at SS.
+proc clock_pin_latencies {clock} {
+    set found {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+        dict set found [get_full_name $pin] [pin_latency $pin]
+    }
+    return $found
+}
+
+proc is_block_pin {name} {
+    return [expr {[get_property [get_cells -of_objects [get_pins $name]] ref_name] eq $::macro_master}]
+}
+
+# The nominal sinks are the registers that the skew schedule leaves alone.
+proc nominal_latencies {clock scheduled} {
+    set found {}
+    dict for {name latency} [clock_pin_latencies $clock] {
+        if {![dict exists $scheduled $name] && ![is_block_pin $name]} {
+            dict set found $name $latency
+        }
+    }
+    return $found
+}
+
+# EARLY TAPS
+# A pin that the skew schedule runs early has a buffer of its own, fed from a tree net of clk_link.
+# Nets behind clock gates or with the clock inverted are left out.
+proc center_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc tap_candidates {} {
+    set found {}
+    foreach {net inversions} [tree_nets [dict get $::root_muxes clk_link]] {
+        if {$inversions % 2 == 0} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+proc pin_name {iterm} {
+    return [string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+# The candidate net whose pin nearest to a point arrives closest to the wanted time, where each micron
+# to that pin counts as tap_wire_cost ps. The pin's arrival stands for that of a new load there.
+proc pick_tap {candidates x y wanted} {
+    set best ""
+    set best_cost 1e9
+    foreach net $candidates {
+        set nearest ""
+        set distance 1e9
+        foreach iterm [$net getITerms] {
+            lassign [center_of [$iterm getInst]] pin_x pin_y
+            set here [microns [expr {abs($pin_x - $x) + abs($pin_y - $y)}]]
+            if {$here < $distance} {
+                set nearest $iterm
+                set distance $here
+            }
+        }
+        if {$distance > $::tap_reach} {
+            continue
+        }
+        set arrival [pin_latency [get_pins [pin_name $nearest]]]
+        set cost [expr {abs($arrival - $wanted) + $::tap_wire_cost * $distance}]
+        if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} {
+        error "no tree net within $::tap_reach um of [microns $x] [microns $y]"
+    }
+    return $best
+}
+
+# Tap buffers that stand further than the tolerance from their offset are fed from a better net. The
+# nominal latency is measured anew, since repair and routing move it. Returns the nets whose loads
+# changed, old and new feeding nets alike.
+proc move_taps {tolerance} {
+    set schedule [scheduled_pins]
+    set nominal [dict values [nominal_latencies clk_link $schedule]]
+    set middle [expr {([tcl::mathfunc::min {*}$nominal] + [tcl::mathfunc::max {*}$nominal]) / 2.0}]
+    set left {}
+    foreach buffer [[ord::get_db_block] getInsts] {
+        if {![string match early_tap_* [$buffer getName]]} {
+            continue
+        }
+        set name [$buffer getName]
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set sink [pin_name $iterm]
+            }
+        }
+        set offset [dict get $schedule $sink]
+        set target [expr {$middle + $offset}]
+        set measured [pin_latency [get_pins $sink]]
+        set fed [pin_latency [get_pins $name/A]]
+        puts [format "tap %s %s %.1f ps for %.1f" $name $sink [expr {$measured - $middle}] $offset]
+        if {abs($measured - $target) <= $tolerance} {
+            continue
+        }
+        set input [$buffer findITerm A]
+        set box [$input getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set feed [pick_tap [tap_candidates] $x $y [expr {$target - ($measured - $fed)}]]
+        if {$feed ne [$input getNet]} {
+            lappend left [$input getNet] $feed
+            unset_dont_touch [get_cells $name]
+            $input disconnect
+            $input connect $feed
+            set_dont_touch [get_cells $name]
+        }
+    }
+    return $left
+}
+
+# SKEW SCHEDULE
+# Each line names sink pins, the offset in ps from the nominal latency, the path and the reason.
+proc read_skew_schedule {} {
+    set entries {}
+    set handle [open $::skew_schedule]
+    while {[gets $handle line] >= 0} {
+        if {[string trim $line] eq "" || [string match #* $line] || [string match pins\t* $line]} {
+            continue
+        }
+        set fields [split $line \t]
+        if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 1]]} {
+            error "not a skew schedule line: $line"
+        }
+        lappend entries [lrange $fields 0 1]
+    }
+    close $handle
+    return $entries
+}
+
+proc scheduled_pins {} {
+    set found {}
+    foreach entry [read_skew_schedule] {
+        lassign $entry pattern offset
+        set pins [get_pins -quiet $pattern]
+        if {[llength $pins] == 0} {
+            error "the skew schedule's $pattern matches no pin"
+        }
+        foreach pin $pins {
+            dict set found [get_full_name $pin] $offset
+        }
+    }
+    return $found
+}
+
+# REPORTS
+# Setup and hold in each scene, the clocks against the specification's tree targets, the threshold
+# mix and the hold buffers' share of cell area, as key and value lines.
+proc report_stage {name} {
+    set summary [open $::build_dir/reports/${name}_summary.txt w]
+    set paths $::build_dir/reports/${name}_timing.txt
+    report_units > $paths
+    foreach scene $::scenes {
+        puts $summary [format "setup_wns_%s_ps %.1f" $scene [worst_slack -max -corner $scene]]
+        puts $summary [format "setup_tns_%s_ps %.1f" $scene [total_negative_slack -max -corner $scene]]
+        puts $summary [format "hold_wns_%s_ps %.1f" $scene [worst_slack -min -corner $scene]]
+        puts $summary [format "hold_tns_%s_ps %.1f" $scene [total_negative_slack -min -corner $scene]]
+        set handle [open $paths a]
+        puts $handle "SCENE $scene"
+        close $handle
+        report_checks -corner $scene -path_delay max -group_path_count $::report_paths -endpoint_path_count 1 \
+            -sort_by_slack -format end >> $paths
+        report_checks -corner $scene -path_delay min -group_path_count $::report_paths -endpoint_path_count 1 \
+            -sort_by_slack -format end >> $paths
+        report_checks -corner $scene -path_delay max -group_path_count 2 -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 1 >> $paths
+        report_checks -corner $scene -path_delay min -group_path_count 2 -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 1 >> $paths
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $paths
+    puts $summary [format "max_slew_violations %d" [sta::max_slew_violation_count]]
+    puts $summary [format "max_capacitance_violations %d" [sta::max_capacitance_violation_count]]
+
+    # Clock tree at SS: the latest sink is the insertion delay, and the nominal sinks give the skew.
+    set scheduled [scheduled_pins]
+    foreach {clock mux} $::root_muxes {
+        set all [clock_pin_latencies $clock]
+        set latencies [dict values [nominal_latencies $clock $scheduled]]
+        set nominal_low [tcl::mathfunc::min {*}$latencies]
+        set nominal_high [tcl::mathfunc::max {*}$latencies]
+        set middle [expr {($nominal_low + $nominal_high) / 2.0}]
+        set buffers 0
+        foreach {net inversions} [tree_nets $mux 1] {
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+                incr buffers
+            }
+        }
+        puts $summary [format "clock_%s_sinks %d tree_buffers %d" $clock [llength $latencies] $buffers]
+        puts $summary [format "clock_%s_insertion_ps %.1f" $clock [tcl::mathfunc::max {*}[dict values $all]]]
+        puts $summary [format "clock_%s_skew_ps %.1f" $clock [expr {$nominal_high - $nominal_low}]]
+        dict for {pin offset} $scheduled {
+            if {[dict exists $all $pin]} {
+                puts $summary [format "clock_%s_offset %s %.1f for %.1f" $clock $pin \
+                    [expr {[dict get $all $pin] - $middle}] $offset]
+            }
+        }
+    }
+
+    # The specification allows at most 28% SLVT cells and hold buffers under 7% of cell area.
+    set flavours {R 0 L 0 SL 0}
+    set cells 0
+    set cell_area 0.0
+    set hold_area 0.0
+    set hold_count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} {
+            continue
+        }
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set cell_area [expr {$cell_area + $area}]
+        if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+            dict incr flavours $flavour
+            incr cells
+        }
+        if {[string match $::hold_buffer_pattern [$inst getName]]} {
+            set hold_area [expr {$hold_area + $area}]
+            incr hold_count
+        }
+    }
+    dict for {flavour count} $flavours {
+        puts $summary [format "cells_%svt %d share %.3f" $flavour $count [expr {double($count) / $cells}]]
+    }
+    puts $summary [format "cell_area_um2 %.1f" $cell_area]
+    puts $summary [format "hold_buffers %d area_um2 %.1f share %.4f" $hold_count $hold_area [expr {$hold_area / $cell_area}]]
+    close $summary
+    puts [exec cat $::build_dir/reports/${name}_summary.txt]
+}
