@@ -31,7 +31,7 @@ early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 ci:
-	bash scripts/ci_checks.sh
+	bash scripts/ci.sh
 
 # A whole sign-off of the last layout, rebuilt from the sources first, then the project's own checks on
 # the same layout. A failed check shows in the verdict; the checks run either way.
