@@ -1,5 +1,4 @@
 source flow/common.tcl
-source flow/timing.tcl
 
 set stage $::env(CHECK_STAGE)
 set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $func_sdc}]
@@ -11,12 +10,22 @@ proc item {name ok detail} {
 }
 
 # TIMING SESSION
-# Setup at SS and hold at SS and FF, on extracted wires once routed and on placement estimates before.
-open_corners $stage
-use_layout_settings
+# Setup at SS and hold at SS and FF in func, on extracted wires once routed and on placement estimates
+# before.
+define_corners SS FF
+foreach lib $slow_libs {
+    read_liberty -corner SS $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner FF $lib
+}
+read_db $build_dir/$stage.odb
+source $rc_script
 set block [ord::get_db_block]
 if {$spef ne ""} {
-    read_corner_spef $spef
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef
+    }
     set ::clock_tree_built 1
     read_sdc $sdc
     set_propagated_clock [all_clocks]
@@ -26,9 +35,21 @@ if {$spef ne ""} {
 }
 
 # UNCONSTRAINED ENDPOINTS
+# An input port that drives nothing is listed too. It has no path to constrain, and sign-off's
+# structure check holds it to its own list of unread inputs.
 with_output_to_variable report {check_setup -verbose -unconstrained_endpoints}
-set unconstrained [regexp -all -line {^\s+\S} $report]
-item unconstrained [expr {$unconstrained == 0}] "$unconstrained endpoints"
+set unconstrained {}
+set unread {}
+foreach {-> name} [regexp -all -inline -line {^\s+(\S+)\s*$} $report] {
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
+        lappend unread $name
+    } else {
+        lappend unconstrained $name
+    }
+}
+item unconstrained [expr {[llength $unconstrained] == 0}] \
+    "[llength $unconstrained] endpoints [lrange $unconstrained 0 9], [llength $unread] unread inputs left out"
 
 # SLACK
 # Slack comes in the libraries' time unit, ps on this kit.
