@@ -58,5 +58,8 @@ if vias == 0:
 if failures:
     sys.exit(f"{failures} faults, no GDS written")
 
-layout.write(out_gds)
+# No time stamps, so that the same DEF gives the same bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out_gds, save_options)
 print(f"wrote {out_gds}: top {top.name}, {layout.cells()} cells, {vias} via cells")
