@@ -67,3 +67,9 @@ check-flow-bad: $(FLOW_DIR)/8_place.sum
 # The bench on a copy of the RTL with the NAK bit left set must end in BENCH FAIL.
 bench-bad:
 	bash scripts/bench_bad.sh
+
+# PICTURES FOR THE RECORDS
+# The committed pictures in runs/ are the flow's pictures reduced to 600 pixels and 64 colours.
+run-pictures: $(FLOW_DIR)/reports/final.png $(FLOW_DIR)/reports/placed.png
+	convert $(FLOW_DIR)/reports/final.png -resize 600x -colors 64 runs/layout.png
+	convert $(FLOW_DIR)/reports/placed.png -resize 600x -colors 32 runs/placed.png

@@ -397,3 +397,62 @@ The counterexamples found on broken rules became testbench checks: old frames af
 (``reset_link`` and ``quiet_edge``), a cut at every flit position (``nak_positions``), a lost control
 frame that makes a duplicate (``errors``), and stale done flags and the latched mask (``barrier``). The
 window off by one has no bench check of its own.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 26c4913, the first full-size RTL with ``LINKS`` = 10, with the outline that
+its trial netlist set: die 180.576 x 198.720 um, core 176.256 x 194.400 um, height over width 1.10, at
+62% utilization. The trial placement, the routed layout and the sign-off runs in ``runs/`` all use that
+RTL. After the freeze an RTL change
+needs a reason from a report, a review or a failing test, and a run record.
+
+Verification
+------------
+
+The testbench (``tb/``) is self-checking at the top level and was written from the interface note by
+an engineer who did not write the RTL. Its reference model of the link pair and the barrier is the
+scoreboard. The PHY side loops each link back through a channel model with a delay of up to 108 cycles
+each way, CRC corruption and lost flits, or cross-connects link pairs. The channel keeps its contents
+across a link reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - every fabric source saturated with the 216-cycle round trip; prints ``frames_per_kcycle``
+   * - ``errors``
+     - random CRC corruption and lost flits, a lost acknowledgment that makes a duplicate, counters
+   * - ``nak_positions``
+     - a NAK at every flit position of a new frame, also within 32 frames of reset; cut frames' counts
+       and payload; prints ``nak_to_replay_cycles``
+   * - ``crossconnect``
+     - one side saturated and its partner idle, so control frames carry the ACKs; a barrier
+   * - ``backpressure``
+     - random and long ``fab_rx_ready`` stalls, store drops, exact delivery
+   * - ``barrier``
+     - ``fab_tx_ready`` in the cycles around close and release, tags, early closes, enable changes between
+       close and release, stale done flags; prints ``ack_to_release_cycles``
+   * - ``registers``
+     - reset values, access rules, counters, ERROR responses, a write that meets a counted event
+   * - ``reset_link``
+     - the link reset alone at a random phase in mid-traffic, outputs only at clock edges, old frames in
+       the channel, a fabric transfer and a ``bar_close`` in the first cycle after the reset
+   * - ``reset_ahb``
+     - the AHB reset alone during accesses and traffic, an access in the first cycle after it, part at
+       250 MHz
+   * - ``trace``
+     - each trace word exactly once, two cycles later, and after reset
+   * - ``quiet_edge``
+     - frames across the end of each receiver's quiet period
+
+Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. The eleven runs take about 3 s
+of CPU together. Sign-off's coverage check reads 100% of lines and 99.3% of branches, and its mutants
+check catches 29 of 30 mutants over all modules and 20 of 20 in control logic (run r05). The survivor
+stuck ``store_accept`` at 1 in the store's head update, which changes ``head`` only while no slot is
+full, when nothing reads it, so no port can show it.
+
+A patch that leaves the NAK bit set in every trailer makes the bench fail (``make bench-bad``).

@@ -1,0 +1,74 @@
+Runs
+====
+
+Every run at full size that decided something, in order. Slack is at SS in ``func`` unless a column
+says otherwise; hold is the worst of SS and FF. Figures come from the flow's own reports, except the
+rows marked sign-off, which come from ``signoff run``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 18 14 9 9 9 10 8 17
+
+   * - Run
+     - What
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow (gcells)
+     - DRC
+     - Area
+   * - r01
+     - trial synthesis, ``LINKS`` = 12
+     - synthesis
+     - -66
+     - 
+     - 
+     - 
+     - 
+     - 92,078 cells, 23,104 um2
+   * - r02
+     - synthesis, ``LINKS`` = 10
+     - synthesis
+     - -97 (ideal clocks, no wires), +1 (synthesis estimate)
+     - 
+     - 
+     - 
+     - 
+     - 76,887 cells, 19,324 um2
+   * - r03
+     - trial placement
+     - placement, global route
+     - +39.2
+     - 0
+     - -10.2 (before hold repair)
+     - 15
+     - 
+     - 62.07% at the floorplan
+   * - r04
+     - clock tree and routing
+     - GDS
+     - +21.1
+     - 0
+     - +6.2 (FF)
+     - 34 at global route
+     - 0
+     - 16,119 um2 of cells, 5.35% hold buffers
+   * - r05
+     - function checks (sign-off, ``--only``)
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - coverage 100% lines, 99.3% branches; mutants 29/30 and 20/20
+   * - r06
+     - whole sign-off
+     - GDS
+     - RUN_R06
+     - 
+     - 
+     - 
+     - 
+     - 
