@@ -81,8 +81,8 @@ as well. Test names are testbench runs (``+test=NAME``) unless the row says othe
      - high
      - After a reset or enable every link keeps a quiet period of 256 cycles, sending nothing and
        discarding every received flit.
-     - ``reset_link`` with a channel that keeps its contents across the reset; message model (the variant
-       without the quiet period fails)
+     - ``reset_link`` with a channel that keeps its contents across the reset; ``quiet_edge``; message
+       model (the variant without the quiet period fails)
    * - D2
      - A link done at the last close (acked equal to recorded) stays done while it sends a new frame, so
        the barrier can release at once on the old flags.

@@ -456,3 +456,12 @@ stuck ``store_accept`` at 1 in the store's head update, which changes ``head`` o
 full, when nothing reads it, so no port can show it.
 
 A patch that leaves the NAK bit set in every trailer makes the bench fail (``make bench-bad``).
+
+Sign-off
+--------
+
+``signoff/sorella_llr.toml`` configures the sign-off command for the block, with the specification's
+limits in ``signoff/sorella_llr.limits.toml``. The block is one flat level, so sign-off times the flat
+layout directly and flat timing across a hierarchy does not apply. The IR-drop run feeds the grid at
+bump positions on M9 rather than over every strap, so that the drop is that of a real supply.
+``signoff/pending`` lists what is not met, with its figure.

@@ -66,9 +66,40 @@ rows marked sign-off, which come from ``signoff run``.
    * - r06
      - whole sign-off
      - GDS
-     - RUN_R06
+     - +36.9 (SS), +141.2 (TT)
+     - 0
+     - +5.6 (``shift`` FF)
+     - 
+     - 0
+     - 16,122 um2 of cells, 130.5 mW
+   * - r07
+     - IR drop at bumps (sign-off, ``--only power,ir``)
+     - GDS
      - 
      - 
      - 
      - 
      - 
+     - drop 3.99% VDD, 3.53% VSS (limit 3%)
+   * - r08
+     - figures recorded (sign-off, ``--only ... --record``)
+     - GDS
+     - RUN_R08
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r09
+     - CI on a clean clone
+     - GDS
+     - RUN_R09
+     - 
+     - 
+     - 
+     - 
+     - 
+
+Run r05 is sign-off's function checks, ``--only lock,design,bench,mutants,coverage``. The pictures
+``layout.png`` (routed, r04) and ``placed.png`` (r03) are the flow's pictures reduced by ``make
+run-pictures``.
