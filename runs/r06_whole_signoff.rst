@@ -64,3 +64,18 @@ Diagnosis and next steps:
   ``fab_rx_valid`` register, +36.9 ps at SS) and on hold into scan inputs at FF (+5.6 ps). The
   fabric registers stand up to 69 um from their pins (run r03), which is where setup margin would come
   from.
+
+The CI run on a clean clone of the repository (run r09) rebuilt the same layout from the sources and
+gave the same flow figures, to the picosecond: setup +21.1 ps at SS, hold +6.2 ps at FF, insertion
+308.5 ps, skew 35.6 ps, 5.35% hold buffers, 12.98% SLVT, no router marker. Its steps all passed:
+
+.. code-block:: text
+
+   PASS synth (27 s)              PASS early (466 s)
+   PASS eqcheck-fault (174 s)     PASS route (582 s)
+   PASS place (80 s)              PASS check-flow-route (9 s)
+   PASS check-flow-place (6 s)    PASS eqcheck-routed (47 s)
+   PASS check-flow-bad (7 s)      PASS function
+   PASS check-floorplan (4 s)     PASS checks (31 s)
+   PASS check-floorplan-bad (6 s) PASS checks-bad (36 s)
+   14 passed, 0 failed

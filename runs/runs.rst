@@ -91,14 +91,14 @@ rows marked sign-off, which come from ``signoff run``.
      - 
      - 
    * - r09
-     - CI on a clean clone
+     - CI on a clean clone (``make ci``, 28 minutes)
      - GDS
-     - RUN_R09
+     - +21.1
+     - 0
+     - +6.2 (FF)
      - 
-     - 
-     - 
-     - 
-     - 
+     - 0
+     - 5.35% hold buffers, 12.98% SLVT, 14 passed, 0 failed
 
 Run r05 is sign-off's function checks, ``--only lock,design,bench,mutants,coverage``. The pictures
 ``layout.png`` (routed, r04) and ``placed.png`` (r03) are the flow's pictures reduced by ``make
