@@ -82,14 +82,14 @@ rows marked sign-off, which come from ``signoff run``.
      - 
      - drop 3.99% VDD, 3.53% VSS (limit 3%)
    * - r08
-     - figures recorded (sign-off, ``--only ... --record``)
+     - figures recorded (sign-off, ``--only size,structure,placement,routing,power,slack,bench --record``)
      - GDS
-     - RUN_R08
+     - +36.9
+     - 0
+     - +5.6
      - 
-     - 
-     - 
-     - 
-     - 
+     - 0
+     - 14 figures in ``runs/signoff.csv``, all 7 checks passed
    * - r09
      - CI on a clean clone (``make ci``, 28 minutes)
      - GDS
