@@ -76,9 +76,9 @@ define equiv_run
 		status=$$?; tail -2 run.txt; echo "equivalence $(1): exit $$status"; exit $$status; }
 endef
 
-.PHONY: eqcheck-synth eqcheck-placed eqcheck-fault
+.PHONY: equiv-synth equiv-placed equiv-fault
 
-eqcheck-synth: $(SYNTH_NETLIST)
+equiv-synth: $(SYNTH_NETLIST)
 	$(call equiv_job,synth,/@CONSTANTS@/d)
 	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQUIV_DIR)/synth/in/
 	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/synth/in/netlist.v
@@ -88,7 +88,7 @@ eqcheck-synth: $(SYNTH_NETLIST)
 # which the RTL ties to 0, is taken off both designs.
 PLACED_CONSTANTS = {scan_en: 0, test_mode: 0}
 
-eqcheck-placed: $(SYNTH_NETLIST)
+equiv-placed: $(SYNTH_NETLIST)
 	test -n "$(PLACED_NETLIST)" || { echo "PLACED_NETLIST is not set"; exit 1; }
 	$(call equiv_job,placed,s|@CONSTANTS@|$(PLACED_CONSTANTS)|)
 	$(SYNTH) ref --top sorella_llr -I rtl $(foreach lib,$(SYNTH_LIB_FILES),--lib $(lib)) \
@@ -101,9 +101,17 @@ eqcheck-placed: $(SYNTH_NETLIST)
 # equivalent (exit 1). The copy must differ, so a netlist without that inverter stops the target.
 EQUIV_FAULT = tests/cases/equivalence_changed_gate.sed
 
-eqcheck-fault: $(SYNTH_NETLIST)
+equiv-fault: $(SYNTH_NETLIST)
 	$(call equiv_job,fault,/@CONSTANTS@/d)
 	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQUIV_DIR)/fault/in/
 	sed -f $(EQUIV_FAULT) $(SYNTH_NETLIST) > $(EQUIV_DIR)/fault/in/netlist.v
 	! cmp -s $(SYNTH_NETLIST) $(EQUIV_DIR)/fault/in/netlist.v
 	( $(call equiv_run,fault) ); test $$? -eq 1
+
+# TOOLS PRESENT
+# CI stops at once with the names of any tool that the machine lacks.
+.PHONY: tools-present
+tools-present:
+	@missing=""; for tool in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIV)); do \
+		command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
+		if [ -n "$$missing" ]; then echo "missing tools:$$missing"; exit 1; fi
