@@ -72,9 +72,9 @@ gave the same flow figures, to the picosecond: setup +21.1 ps at SS, hold +6.2 p
 .. code-block:: text
 
    PASS synth (27 s)              PASS early (466 s)
-   PASS eqcheck-fault (174 s)     PASS route (582 s)
+   PASS equiv-fault (174 s)       PASS route (582 s)
    PASS place (80 s)              PASS check-flow-route (9 s)
-   PASS check-flow-place (6 s)    PASS eqcheck-routed (47 s)
+   PASS check-flow-place (6 s)    PASS equiv-routed (47 s)
    PASS check-flow-bad (7 s)      PASS function
    PASS check-floorplan (4 s)     PASS checks (31 s)
    PASS check-floorplan-bad (6 s) PASS checks-bad (36 s)

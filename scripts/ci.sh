@@ -31,7 +31,7 @@ function_pid=$!
 
 # FLOW AT FULL SIZE
 step synth make synth
-step eqcheck-fault make eqcheck-fault
+step equiv-fault make equiv-fault
 step place make place route-check
 step check-flow-place make check-flow-place
 step check-flow-bad make check-flow-bad
@@ -40,7 +40,7 @@ step check-floorplan-bad make check-floorplan-bad
 step early make early
 step route make finish gds
 step check-flow-route make check-flow-route
-step eqcheck-routed make eqcheck-placed PLACED_NETLIST=build/flow/final.v
+step equiv-routed make equiv-placed PLACED_NETLIST=build/flow/final.v
 
 # FUNCTION RESULT
 wait $function_pid
