@@ -67,7 +67,7 @@ Diagnosis and next steps:
 
 The CI run on a clean clone of the repository (run r09) rebuilt the same layout from the sources and
 gave the same flow figures, to the picosecond: setup +21.1 ps at SS, hold +6.2 ps at FF, insertion
-308.5 ps, skew 35.6 ps, 5.35% hold buffers, 12.98% SLVT, no router marker. Its steps all passed:
+308.5 ps, skew 35.6 ps, 5.35% hold buffers, 12.98% SLVT, no router marker. Its steps all passed (the two equivalence steps are shown under their present names):
 
 .. code-block:: text
 
