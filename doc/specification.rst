@@ -452,8 +452,9 @@ across a link reset.
 Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. The eleven runs take about 3 s
 of CPU together. Sign-off's coverage check reads 100% of lines and 99.3% of branches, and its mutants
 check catches 29 of 30 mutants over all modules and 20 of 20 in control logic (run r05). The survivor
-stuck ``store_accept`` at 1 in the store's head update, which changes ``head`` only while no slot is
-full, when nothing reads it, so no port can show it.
+stuck ``store_accept`` at 1 in the store's head update. By our reading of the RTL it changes ``head``
+only while no slot is full, when nothing reads it, so no port can show it. Sign-off's own proof did
+not decide it, and no proof of ours stands behind that reading.
 
 A patch that leaves the NAK bit set in every trailer makes the bench fail (``make bench-bad``).
 
