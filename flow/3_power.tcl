@@ -2,8 +2,12 @@ source flow/common.tcl
 open_stage 2_pins
 
 proc add_straps {grid layer values} {
-    add_pdn_stripe -grid $grid -layer $layer -width [dict get $values width] \
-        -spacing [dict get $values spacing] -pitch [dict get $values pitch] -offset [dict get $values offset]
+    set options [list -grid $grid -layer $layer -width [dict get $values width] \
+        -spacing [dict get $values spacing] -pitch [dict get $values pitch] -offset [dict get $values offset]]
+    if {[dict exists $values starts_with]} {
+        lappend options -starts_with [dict get $values starts_with]
+    }
+    add_pdn_stripe {*}$options
 }
 
 # SUPPLY NETS

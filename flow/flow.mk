@@ -72,3 +72,23 @@ check-floorplan-bad: $(FLOW_DIR)/9_groute.sum
 			|| { echo "the floorplan check passed $$item on the broken design"; exit 1; }; \
 	done < tests/cases/floorplan_bad/expected.txt
 	@echo "the floorplan check failed on every broken item"
+
+# IR-DROP SPLIT
+# Where the drop of each supply net arises on a layout, layer group by layer group (a design analysis,
+# not a sign-off check). IR_POWER is an instance power table of a power run on the same layout.
+IR_ODB ?= $(FLOW_DIR)/final.odb
+IR_POWER ?= build/signoff/full/power/instances.tsv
+IR_DIR ?= build/ir_split
+IR_MACRO_W ?= 0.003
+
+.PHONY: ir-split
+ir-split:
+	@test -s $(IR_ODB) && test -s $(IR_POWER) || { echo "ir-split: $(IR_ODB) or $(IR_POWER) is missing"; exit 1; }
+	@mkdir -p $(IR_DIR)
+	@for net in VDD VSS; do python3 scripts/bump_sources.py $$net > $(IR_DIR)/$$net.sources || exit 1; \
+		for level in 0 1 2 3 4 5 6; do \
+			IR_ODB=$(IR_ODB) IR_POWER=$(IR_POWER) IR_MACRO_W=$(IR_MACRO_W) IR_SOURCES=$(IR_DIR)/$$net.sources \
+			IR_NET=$$net IR_LEVEL=$$level IR_OUT=$(IR_DIR)/$$net.level$$level.csv \
+			$(PNR) scripts/ir_split.tcl > $(IR_DIR)/$$net.level$$level.log 2>&1 || exit 1; \
+		done; done
+	python3 scripts/ir_split.py $(IR_DIR) | tee $(IR_DIR)/split.txt

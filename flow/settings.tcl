@@ -90,11 +90,20 @@ set pin_corner_avoidance 4.0
 # POWER
 set rail_width 0.018
 set rail_pitch 0.54
-set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+# Each strap set: width, spacing between the VDD and VSS strap of a pair, pitch of the
+# pair, and offset of the first strap's centre from the core's edge. The derivation is in the
+# specification, section Power grid, and the drop split that led to it in run r10.
+# M5 every 2.7 um: no cell rail runs more than 1.35 um to a via stack, which the rows beside each
+# SRAM's halo, where a rail ends, need (r10: 8 mV on 4 um of dead-end rail at 5.4 um).
+set strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.300}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m7 {width 0.544 spacing 0.544 pitch 21.6 offset 2.0}
-set strap_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
-set strap_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 6.0}
+# M8 every 10.8 um, the pairs centred in the core's 18 periods, so that no row is more than 5.4 um
+# from M8 (r04 left the north trace strip 14 um from it).
+set strap_m8 {width 1.6 spacing 1.6 pitch 10.8 offset 3.8 starts_with POWER}
+# M9 every 10.8 um, VSS first at 2.76 um and VDD at 5.96 um from the die's edge plus 10.8 um steps,
+# so that each 16 um bump of the chip's lattice lands on two straps of its own net.
+set strap_m9 {width 1.6 spacing 1.6 pitch 10.8 offset 0.6 starts_with GROUND}
 set macro_strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 1.0}
 # The SRAM grid reaches half way into the row halo, so the rails at the halo's edge still meet core straps.
 set macro_grid_halo 0.54
