@@ -110,5 +110,18 @@ each flop. The chain lengths and their inversion are printed by ``make check-sca
 Power
 -----
 
-The block has one supply, ``VDD`` and ``VSS``, on an M8 and M9 mesh of 1.6 um straps at a 21.6 um
-pitch. The chip's bumps or its upper grid feed it on M9. The IR-drop run takes 3 mW for each SRAM.
+The block has one supply, ``VDD`` and ``VSS``, on an M8 and M9 mesh of 1.6 um straps, a VDD and VSS
+pair every 10.8 um on each layer. The M9 straps run north to south and are the block's supply pins:
+VSS centres at x = 2.76 + 10.8k um and VDD centres at x = 5.96 + 10.8k um from the die's west edge.
+
+The IR drop is signed off with the block fed by the chip's bumps, not over every M9 pin. The bumps
+are 16 um pads on a lattice of 21.6 x 43.2 um, VDD and VSS alternating along each row, in five rows at
+y = 13.0, 56.2, 99.4, 142.6 and 185.8 um. In the first, third and fifth rows the VDD bumps stand at
+x = 11.36 + 43.2k um and the VSS bumps at x = 29.76 + 43.2k um; in the second and fourth rows VDD at
+x = 32.96 + 43.2k um and VSS at x = 8.16 + 43.2k um. Each bump lands on the two M9 straps of its own
+net that lie under it, 5.4 um either side of its centre. These positions and this pitch are those of
+run r07 (where, with straps every 21.6 um, each bump met one strap); the chip must provide them, or
+an upper grid on M9 that feeds each strap at least as often.
+``scripts/bump_sources.py`` prints the feed points that sign-off uses.
+
+The IR-drop run takes the workload's power and 3 mW more for each SRAM, 30 mW in all.

@@ -294,16 +294,53 @@ Power grid
    * - Layer
      - Use
    * - M1, M2
-     - standard cell rails
-   * - M5, M6
-     - straps every 5.4 um, and M5 straps every 2.7 um over each SRAM to reach its M4 supply pins
+     - standard cell rails, 0.018 um wide
+   * - M5
+     - straps of 0.12 um, a VDD and VSS pair every 2.7 um, also over each SRAM to reach its M4 supply pins
+   * - M6
+     - straps of 0.288 um, a pair every 5.4 um
    * - M7
-     - straps every 21.6 um, joining M6 to the mesh
-   * - M8, M9
-     - mesh of 1.6 um straps every 21.6 um, block supply pins on M9
+     - straps of 0.544 um, a pair every 21.6 um, joining M6 to M8
+   * - M8
+     - straps of 1.6 um, a pair in each of the core's 18 periods of 10.8 um
+   * - M9
+     - straps of 1.6 um, a pair every 10.8 um, VSS centres at 2.76 um and VDD at 5.96 um from the west
+       edge; the block's supply pins
 
-The via arrays between M6 and M9 use cut pitches that keep them inside the deck's V6 to V8 spacing. The
-IR-drop run takes 3 mW for each SRAM, 30 mW in all, and feeds the mesh at bump positions on M9.
+The via arrays between M6 and M9 use cut pitches that keep them inside the deck's V6 to V8 spacing.
+
+**Current.** The workload draws 130.5 mW in run r06, with 3 mW added to each SRAM's model as the
+specification's allowance: 186 mA on each rail at 0.7 V. The logic draws 3.3 uA/um2 on average, the
+north trace strip 4.4 uA/um2 (5.6 mW on its 1,850 um2), each SRAM 9.7 mA into its M4 pins. The SRAM
+figure rests on the typical-only SRAM model plus the allowance and is an estimate. The single largest
+loads are clock buffers of 30 to 43 uW, 40 to 60 uA each.
+
+**Drop allotted to each layer group.** The aim is 2.8% (19.6 mV) on each rail, under the
+specification's 3%, so that the ECO, fill and the next derivative have room. It is allotted so:
+bump to M8 4 mV, M7 2 mV, M6 4 mV (the SRAMs' current crosses it), M5 1 mV, the via stack from M2 to
+M5 2 mV, the rails 3 mV, and 3.6 mV left over.
+
+**Pitch and width that follow.**
+
+- Rails: M1 and M2 in parallel are 28 ohm/um. A 60 uA clock buffer midway between two via stacks
+  2.7 um apart drops 60 uA x 1.35 um x 28 ohm/um / 2 = 1.1 mV; at the 5.4 um pitch of run r04 it was
+  2.3 mV, and at a rail end 4 um past the last stack, beside an SRAM's halo, 6.8 mV (8 mV solved in run
+  r10). Hence M5 every 2.7 um.
+- Via stack M2 to M5: one cut each of V2, V3 and V4, 46 ohm; such a buffer shares four stacks, about
+  0.7 mV.
+- M6: 1.32 ohm/um. A strap serves a 5.4 um band and runs at most 10.8 um to M7; 385 uA on 21.6 um
+  drops 1.4 mV at the logic's mean density. Over an SRAM the strap also carries the SRAM's current to
+  M7; the solve gives up to 4.4 mV there.
+- M7: 0.74 ohm/um. With M8 every 10.8 um, M7 runs at most 5.4 um, carrying about 1 mA of a
+  21.6 x 10.8 um tile: about 2 mV. In run r04 the last M8 strap stood 14 um short of the north trace
+  strip, and M7 lost up to 10.5 mV there.
+- M8 and M9: 0.25 ohm/um at 1.6 um. Each bump feeds 9.3 mA (186 mA over 20 bumps a net) into two
+  straps of its net; 4.7 mA along 10.8 um of strap each way drops about 3 mV.
+
+**Result.** On the r04 placement the new grid solves to 10.8 mV (1.55%) on VDD and 10.5 mV (1.49%)
+on VSS (run r10, against 27.7 and 25.2 mV for the r04 grid); the solved share of each layer group is
+within its allotment but M6 over the SRAMs (4.4 mV). The figure that signs the grid off is sign-off's
+IR check on the final layout.
 
 Scan
 ----
@@ -406,6 +443,15 @@ its trial netlist set: die 180.576 x 198.720 um, core 176.256 x 194.400 um, heig
 62% utilization. The trial placement, the routed layout and the sign-off runs in ``runs/`` all use that
 RTL. After the freeze an RTL change
 needs a reason from a report, a review or a failing test, and a run record.
+
+One change followed, at commit 59ad04b. Sign-off's crossing report (run r06) listed ``rst_link_n`` to
+``ports_off_q`` as a crossing of its own, because synthesis had merged the reset synchronizer's test
+bypass into the gate in front of ``ports_off_q``, where case analysis on ``test_mode`` no longer cut
+the timer's arc. ``llr_reset_sync`` now builds the bypass from one INVx1 and one AO22x2 instantiated
+as in ``llr_clock_mux``, which synthesis keeps. The new netlist (77,305 cells) is equivalent to the
+frozen RTL with ``test_mode`` and ``scan_en`` at 0; the bench and the reset four-state check on RTL
+and netlist pass; the timer then finds no path from ``rst_link_n`` to ``ports_off_q``, and both resets
+are the plain reset scheme. The outline stays as frozen.
 
 Verification
 ------------
