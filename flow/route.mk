@@ -2,10 +2,10 @@
 ROUTE_COMMON := flow/timing.tcl
 FINAL_DEF := $(FLOW_DIR)/final.def
 FINAL_GDS := $(FLOW_DIR)/final.gds
-VIEWS_DIR := $(FLOW_DIR)/views
-VIEW_JOBS := SS TT FF layout func shift
+VIEWS_FROM ?= $(FLOW_DIR)
+VIEWS_DIR ?= $(FLOW_DIR)/views
 
-.PHONY: cts groute route eco finish gds views picture-final
+.PHONY: cts groute route eco finish gds views readback readback-bad picture-final
 
 cts: $(FLOW_DIR)/10_cts.sum
 groute: $(FLOW_DIR)/11_groute.sum
@@ -39,16 +39,82 @@ $(FINAL_GDS): $(FLOW_DIR)/13_finish.sum flow/14_gds.py
 	@tail -3 $(FLOW_DIR)/logs/14_gds.log
 
 # HAND-OFF VIEWS
-# One session a corner for the timing models, so that no corner's delays leak into another's view,
-# one for the abstract, netlist and parasitics, and one a mode for the constraints.
-$(VIEWS_DIR)/views.sum: $(FLOW_DIR)/13_finish.sum flow/views.tcl $(FLOW_COMMON) $(ROUTE_COMMON) \
+# One session a corner for the timing models, so that no corner's delays leak into another's view, one
+# a mode and corner for the clock arrivals that the chip constraints state, one for the abstract,
+# netlist, parasitics and GDS, and one a mode for the constraints. VIEWS_FROM names another layout's
+# folder, which is then taken as it stands.
+VIEW_CORNERS := SS TT FF
+VIEW_JOBS := $(VIEW_CORNERS) $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),arrival_$(mode)_$(corner))) \
+	layout func shift
+ifeq ($(VIEWS_FROM),$(FLOW_DIR))
+VIEWS_LAYOUT := $(FLOW_DIR)/13_finish.sum $(FINAL_GDS)
+else
+VIEWS_LAYOUT := $(addprefix $(VIEWS_FROM)/,final.odb final.spef final.v final.gds)
+endif
+export VIEWS_FROM VIEWS_DIR
+
+$(VIEWS_DIR)/views.sum: $(VIEWS_LAYOUT) flow/views.tcl $(FLOW_COMMON) $(ROUTE_COMMON) \
 		constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
 	for job in $(VIEW_JOBS); do \
+		start=$$(date +%s); \
 		VIEW_JOB=$$job $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_$$job.log 2>&1 \
 			|| { tail -20 $(FLOW_DIR)/logs/views_$$job.log; exit 1; }; \
+		echo "views $$job: $$(( $$(date +%s) - start )) s"; \
 	done
-	cd $(VIEWS_DIR) && sha256sum *.lib *.lef *.v *.spef *.sdc > views.sum
+	cd $(VIEWS_DIR) && sha256sum *.lib *.lef *.v *.spef *.sdc *.gds > views.sum
+
+# READ-BACK
+# A one-instance top reads the LEF and each corner's Liberty, and its port timing at SS and FF must
+# match the flat routed netlist with its SPEF within the tolerance in flow/settings.tcl. KLayout then
+# reads the LEF and the GDS into one layout, whose pins and outline must agree. READBACK_CORNERS and
+# READBACK_FLAT (a folder with the flat sessions' tables) serve the bad case.
+READBACK_DIR ?= $(FLOW_DIR)/readback
+READBACK_CORNERS ?= SS FF
+READBACK_FLAT ?= $(READBACK_DIR)
+READBACK_LEF ?= $(VIEWS_DIR)/sorella_llr.lef
+READBACK_NEEDS ?= $(VIEWS_DIR)/views.sum
+export READBACK_DIR READBACK_FLAT
+
+readback: $(READBACK_NEEDS)
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with the klayout module"; exit 1; }
+	@mkdir -p $(READBACK_DIR)
+	@status=0; \
+	for corner in $(READBACK_CORNERS); do \
+		for side in flat top; do \
+			test $$side = flat -a "$(READBACK_FLAT)" != "$(READBACK_DIR)" && continue; \
+			start=$$(date +%s); \
+			READBACK_JOB=$${side}_$$corner $(PNR) flow/readback.tcl > $(READBACK_DIR)/$${side}_$$corner.log 2>&1 \
+				|| { grep -E "^(FAIL|Error|\[ERROR)" $(READBACK_DIR)/$${side}_$$corner.log | head -20; status=1; }; \
+			echo "readback $${side}_$$corner: $$(( $$(date +%s) - start )) s"; \
+		done; \
+		grep -h "^model" $(READBACK_DIR)/top_$$corner.log || true; \
+	done; \
+	start=$$(date +%s); \
+	$(PYTHON_EXE) flow/readback_layout.py $(READBACK_LEF) $(VIEWS_DIR)/sorella_llr.gds \
+		> $(READBACK_DIR)/layout.log 2>&1 || status=1; \
+	grep -E "^(FAIL|PASS|pins|outline)" $(READBACK_DIR)/layout.log; \
+	echo "readback layout: $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# A Liberty with one setup arc removed and a LEF with one pin moved must fail the read-back on
+# exactly those items. The flat side is the good read-back's.
+READBACK_BAD_DIR := $(FLOW_DIR)/readback_bad
+
+readback-bad: readback
+	rm -rf $(READBACK_BAD_DIR) && mkdir -p $(READBACK_BAD_DIR)/views
+	for view in $(VIEWS_DIR)/*.lef $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/*.sdc $(VIEWS_DIR)/*.gds $(VIEWS_DIR)/*.v $(VIEWS_DIR)/*.spef; do \
+		ln -sf $$(realpath $$view) $(READBACK_BAD_DIR)/views/; done
+	tclsh tests/cases/views_bad/break.tcl $(VIEWS_DIR) $(READBACK_BAD_DIR)/views
+	! $(MAKE) --no-print-directory readback VIEWS_DIR=$(READBACK_BAD_DIR)/views READBACK_CORNERS=SS \
+		READBACK_DIR=$(READBACK_BAD_DIR) READBACK_FLAT=$(READBACK_DIR) READBACK_NEEDS= \
+		> $(READBACK_BAD_DIR)/readback.txt 2>&1
+	@cat $(READBACK_BAD_DIR)/readback.txt
+	@while read -r line; do grep -qF "$$line" $(READBACK_BAD_DIR)/readback.txt \
+		|| { echo "the read-back passed: $$line"; exit 1; }; done < tests/cases/views_bad/expected.txt
+	@! grep "^FAIL" $(READBACK_BAD_DIR)/readback.txt | grep -vF -f tests/cases/views_bad/expected.txt \
+		|| { echo "the read-back failed on more than the broken items"; exit 1; }
+	@echo "the read-back failed on every broken view"
 
 # PICTURE
 picture-final: $(FLOW_DIR)/reports/final.png

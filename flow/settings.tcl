@@ -218,3 +218,12 @@ set eco_tap_tolerance 15.0
 # VIEWS
 # Each corner's timing model comes from a session of its own.
 set view_corners {SS slow_libs TT typical_libs FF fast_libs}
+# The one-instance top's port slacks on the LEF and Liberty views stay within this many ps of the flat
+# routed netlist's, at SS and at FF. Run r04's views met it with 11.2 ps at most, on fab_tx_valid[0] setup
+# at SS, whose worst path runs through a full adder's CON to SN arc, which the model leaves out. The
+# other ports stayed within 3.8 ps.
+set readback_tolerance 12.0
+# The resets' bound ignores the clock latency, which a timing model folds into its recovery arcs, so
+# the top reads their slack larger by the synchronizers' clock latency (258 ps for rst_link_n at SS).
+# Their figures are printed but not compared.
+set readback_exempt {rst_link_n rst_ahb_n}
