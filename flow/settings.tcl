@@ -128,6 +128,13 @@ set scan_enable_port scan_en
 set scan_max_flops 1200
 # Chains by clock domain, on consecutive scan_in and scan_out bits from 0.
 set scan_domains {clk_link {2 * LINKS + 1} clk_ahb 1}
+# Once the tree is built each chain is ordered leaf by leaf. The next leaf is chosen among this many in
+# location order, at this cost in um for each ps by which it is clocked later than the tolerance.
+set scan_leaf_window 3
+set scan_leaf_tolerance 2.0
+set scan_late_cost 2.0
+# Flops of one leaf further apart than this in the location order are ordered as separate groups.
+set scan_group_gap 32
 
 # PLACEMENT
 set signal_layers M2-M7

@@ -171,3 +171,18 @@ check-latency-bad:
 	grep -q "^FAIL nak_to_replay_cycles" $(CHECKS_DIR)/latency_bad/check.log
 	grep -q "^FAIL ack_to_release_cycles" $(CHECKS_DIR)/latency_bad/check.log
 	@echo "the latency check failed on both figures"
+
+# HOLD BUFFER CLASSES
+# A report with no limit: hold buffers of ODB by the path they delay. A buffer without a driver or a
+# sink fails it. The database is not a prerequisite, so that naming a stage never rebuilds it.
+ODB ?= $(FLOW_DIR)/final.odb
+HOLD_DB ?= $(ODB)
+
+.PHONY: hold-classes
+hold-classes:
+	@test -f $(HOLD_DB) || { echo "FAIL hold-classes: no database $(HOLD_DB)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/hold_classes
+	( export HOLD_DB=$(HOLD_DB) HOLD_PREFIX=$(HOLD_PREFIX) THREADS=$(CHECK_THREADS); \
+		$(PNR) scripts/hold_classes.tcl > $(CHECKS_DIR)/hold_classes/$(notdir $(basename $(HOLD_DB))).log 2>&1; \
+		status=$$?; sed -n '/^hold buffers of/,$$p' $(CHECKS_DIR)/hold_classes/$(notdir $(basename $(HOLD_DB))).log; \
+		test $$status -eq 0 || { tail -5 $(CHECKS_DIR)/hold_classes/$(notdir $(basename $(HOLD_DB))).log; exit 1; } )
