@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/timing.tcl
+source flow/scan_restitch.tcl
 open_scenes 8_place
 use_layout_settings
 read_mode_constraints
@@ -76,6 +77,12 @@ foreach {clock mux_name} $root_muxes {
 read_tree_constraints
 estimate_parasitics -placement
 
+# SCAN ORDER
+# The chains are ordered along the tree's leaves before any repair, so that hold repair meets few shift
+# links between leaves.
+restitch_scan_chains $build_dir/reports/10_restitch.txt $build_dir/scan_chains.txt
+estimate_parasitics -placement
+
 # EARLY TAPS
 # Each early pin gets its own buffer, fed from the tree net whose arrival plus the buffer's delay
 # comes nearest the nominal latency plus the scheduled offset. Nets behind clock gates or with the
@@ -104,6 +111,15 @@ global_connect
 detailed_placement
 set_dont_touch [get_cells early_tap_*]
 
+# Taps are tuned before repair, so that repair sees the SRAM clocks where they will stay.
+for {set round 0} {$round < $tap_rounds} {incr round} {
+    estimate_parasitics -placement
+    if {[llength [tune_taps 1e9 $tap_aim]] == 0} {
+        break
+    }
+    detailed_placement
+}
+
 # SETUP
 # Sign-off's checks hold in both modes at the slow and the fast corner together, and repair keeps the
 # tree as built.
@@ -112,11 +128,13 @@ repair_design_free
 repair_timing -setup -setup_margin $cts_setup_margin -skip_last_gasp
 
 # TAP ROUNDS
+# Setup repair resizes the tree's neighbours, so the taps are measured again.
 for {set round 0} {$round < $tap_rounds} {incr round} {
     estimate_parasitics -placement
-    if {[llength [move_taps $tap_tolerance]] == 0} {
+    if {[llength [tune_taps 1e9 $tap_aim]] == 0} {
         break
     }
+    detailed_placement
 }
 
 # HOLD
@@ -126,5 +144,9 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
+foreach {pin entry} [scheduled_entries] {
+    puts [format "offset %s SS %+.1f for %+.1f, FF %+.1f for %+.1f, tolerance %.1f" $pin \
+        [offset_at $pin func_SS] [lindex $entry 0] [offset_at $pin func_FF] [lindex $entry 1] [lindex $entry 2]]
+}
 report_stage 10_cts
 save_stage 10_cts

@@ -26,7 +26,7 @@ $(eval $(call flow_stage,13_finish,eco))
 
 $(FLOW_DIR)/10_cts.odb $(FLOW_DIR)/11_groute.odb $(FLOW_DIR)/12_route.odb $(FLOW_DIR)/eco.odb \
 	$(FLOW_DIR)/13_finish.odb: $(ROUTE_COMMON) constraints/shift.sdc
-$(FLOW_DIR)/10_cts.odb: flow/skew_schedule.tsv
+$(FLOW_DIR)/10_cts.odb: flow/skew_schedule.tsv flow/scan_restitch.tcl
 
 $(FINAL_DEF): $(FLOW_DIR)/13_finish.sum
 

@@ -169,21 +169,35 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 set shift_sdc constraints/shift.sdc
 
 # CLOCK TREE
-set skew_schedule flow/skew_schedule.tsv
+# A run may take another schedule, such as one with a row disabled.
+set skew_schedule [from_environment FLOW_SKEW_SCHEDULE flow/skew_schedule.tsv]
 # The platform prices clock wires at 51 ohm/um, while the tree's trunks run on M5 at 19.
 set clock_wire_layer M5
 set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 # Root clock muxes, each moved to the centre of its registers before the tree is built.
 set root_muxes {clk_link u_clock_mux_link.u_mux clk_ahb u_clock_mux_ahb.u_mux}
-# Each early tap is a buffer fed from a tree net within reach, whose delay is first taken as given
-# and then measured. A micron of wire to the feeding net counts as this many ps of offset error.
+# Each early tap is a buffer fed from a tree net within reach, whose delay is first taken as given.
+# Tuning rounds then measure every master of the list in place and feed each tap anew, until it stands
+# within tap_aim of its tolerance at SS and FF. A micron of new wire to a feeding net counts as
+# tap_wire_cost ps. The masters differ in threshold, drive and corner ratio, so a tap's delay moves in
+# steps of a few ps, and its SS and FF delays in different proportions.
 set tap_buffer BUFx4f_ASAP7_75t_SL
+set tap_masters {}
+foreach vt {R L SL} {
+    foreach cell {BUFx2 BUFx3 BUFx4f BUFx6f HB1xp67 HB2xp67} {
+        lappend tap_masters ${cell}_ASAP7_75t_$vt
+    }
+}
 set tap_delay 20.0
 set tap_reach 30.0
 set tap_wire_cost 0.3
+# A micron of wire to a feeding net also slows the registers below it, so it counts again as this many
+# ps in the choice. A -65 ps tap hangs on a level-4 net, and the taps' load there slowed the registers
+# under one such net by 10.3 ps at SS after the tree stage, which took the skew from 30.9 to 41.2 ps.
+set tap_load_cost 0.3
 set tap_rounds 4
-set tap_tolerance 8.0
+set tap_aim 0.5
 set hold_margin 5
 set cts_setup_margin 15
 # Input ports get a slow buffer, which pays part of the hold that their zero minimum delay asks for.

@@ -95,10 +95,10 @@ proc tree_nets {mux_name {through_gates 0}} {
     return $found
 }
 
-# Latency of a pin at SS, midway between its early and late arrival, so that the derates cancel.
-# The pin's own properties would mix the corners.
-proc pin_latency {pin} {
-    with_output_to_variable text {report_arrival -scene func_SS -digits 3 $pin}
+# Latency of a pin in a scene, SS by default, midway between its early and late arrival, so that the
+# derates cancel. The pin's own properties would mix the corners.
+proc pin_latency {pin {scene func_SS}} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
     if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         error "no rising clock arrival at [get_full_name $pin]"
     }
@@ -190,50 +190,182 @@ proc pick_tap {candidates x y wanted} {
     return $best
 }
 
-# Tap buffers that stand further than the tolerance from their offset are fed from a better net. The
-# nominal latency is measured anew, since repair and routing move it. Returns the nets whose loads
-# changed, old and new feeding nets alike.
-proc move_taps {tolerance} {
-    set schedule [scheduled_pins]
-    set nominal [dict values [nominal_latencies clk_link $schedule]]
-    set middle [expr {([tcl::mathfunc::min {*}$nominal] + [tcl::mathfunc::max {*}$nominal]) / 2.0}]
-    set left {}
-    foreach buffer [[ord::get_db_block] getInsts] {
+# OFFSETS AT THE SRAM
+# A scheduled pin's offset counts from the mean latency of the registers that its cell talks to: those
+# that launch into its inputs and those that capture its outputs. Hold into the SRAM and the read path
+# see that difference, not the distance to the middle of the whole tree.
+proc reference_pins {sink} {
+    if {[info exists ::reference_cache($sink)]} {
+        return $::reference_cache($sink)
+    }
+    set cell [get_cells -of_objects [get_pins $sink]]
+    set inputs [get_pins -of_objects $cell -filter "direction == input && is_clock == 0"]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set registers [concat [get_fanin -to $inputs -startpoints_only -only_cells] \
+        [get_fanout -from $outputs -endpoints_only -only_cells]]
+    set found {}
+    foreach register $registers {
+        if {[get_full_name $register] eq "" || [get_full_name $register] eq [get_full_name $cell]} {
+            continue
+        }
+        foreach pin [get_pins -quiet -of_objects $register -filter "is_clock == 1"] {
+            lappend found [get_full_name $pin]
+        }
+    }
+    set found [lsort -unique $found]
+    if {[llength $found] == 0} {
+        error "no register talks to $sink"
+    }
+    set ::reference_cache($sink) $found
+    return $found
+}
+
+proc offset_at {sink scene} {
+    set total 0.0
+    set references [reference_pins $sink]
+    foreach pin $references {
+        set total [expr {$total + [pin_latency [get_pins $pin] $scene]}]
+    }
+    return [expr {[pin_latency [get_pins $sink] $scene] - $total / [llength $references]}]
+}
+
+# TAP TUNING
+# Each early tap is fed from the tree net, and built from the master, whose arrival comes nearest the
+# scheduled offsets at SS and at FF together. Tap delays are measured for every master in place, and a
+# new feed's arrival is its nearest pin's plus tap_wire_cost for each micron to it. Each micron from
+# the tap to the feed's nearest other pin also loads the feed and delays every register below it, so it
+# adds tap_load_cost ps to the choice's cost. Taps already within the threshold, or the share of their
+# tolerance, of both offsets stay. Without resize a tap keeps its master. Returns the nets whose loads
+# or pins changed.
+proc tap_sink {buffer} {
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [pin_name $iterm]
+        }
+    }
+    error "[$buffer getName] drives no pin"
+}
+
+proc tune_taps {threshold {share 1.0} {resize 1}} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set schedule [scheduled_entries]
+    set scenes {func_SS func_FF}
+    set changed {}
+    set candidates {}
+    foreach net [tap_candidates] {
+        if {![string match early_clock_* [$net getName]]} {
+            lappend candidates $net
+        }
+    }
+    foreach buffer [$block getInsts] {
         if {![string match early_tap_* [$buffer getName]]} {
             continue
         }
         set name [$buffer getName]
-        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                set sink [pin_name $iterm]
-            }
+        set sink [tap_sink $buffer]
+        lassign [dict get $schedule $sink] offset_ss offset_ff tolerance
+        set wanted [dict create func_SS $offset_ss func_FF $offset_ff]
+        set limit [expr {min($threshold, $share * $tolerance)}]
+        set error 0.0
+        set report {}
+        foreach scene $scenes {
+            set measured [offset_at $sink $scene]
+            dict set reference $scene [expr {[pin_latency [get_pins $sink] $scene] - $measured}]
+            set error [expr {max($error, abs($measured - [dict get $wanted $scene]))}]
+            lappend report [format "%s %+.1f for %+.1f" $scene $measured [dict get $wanted $scene]]
         }
-        set offset [dict get $schedule $sink]
-        set target [expr {$middle + $offset}]
-        set measured [pin_latency [get_pins $sink]]
-        set fed [pin_latency [get_pins $name/A]]
-        puts [format "tap %s %s %.1f ps for %.1f" $name $sink [expr {$measured - $middle}] $offset]
-        if {abs($measured - $target) <= $tolerance} {
+        puts [format "tap %s %s %s %s, error %.1f ps" $name [[$buffer getMaster] getName] $sink [join $report ", "] $error]
+        if {$error <= $limit} {
             continue
         }
-        set input [$buffer findITerm A]
-        set box [$input getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set feed [pick_tap [tap_candidates] $x $y [expr {$target - ($measured - $fed)}]]
-        if {$feed ne [$input getNet]} {
-            lappend left [$input getNet] $feed
-            unset_dont_touch [get_cells $name]
-            $input disconnect
-            $input connect $feed
-            set_dont_touch [get_cells $name]
+
+        # Delay of each master in place, from its input to the sink.
+        unset_dont_touch [get_cells $name]
+        set original [$buffer getMaster]
+        set delays {}
+        foreach master_name [expr {$resize ? $::tap_masters : [list [$original getName]]}] {
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL"} {
+                error "no tap master $master_name"
+            }
+            $buffer swapMaster $master
+            foreach scene $scenes {
+                dict set delays $master_name $scene [expr {[pin_latency [get_pins $sink] $scene] \
+                    - [pin_latency [get_pins $name/A] $scene]}]
+            }
         }
+        $buffer swapMaster $original
+
+        set input [$buffer findITerm A]
+        lassign [center_of $buffer] x y
+        set best_cost 1e9
+        foreach net $candidates {
+            set nearest ""
+            set distance 1e9
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getInst] eq $buffer} {
+                    continue
+                }
+                lassign [center_of [$iterm getInst]] pin_x pin_y
+                set here [microns [expr {abs($pin_x - $x) + abs($pin_y - $y)}]]
+                if {$here < $distance} {
+                    set nearest $iterm
+                    set distance $here
+                }
+            }
+            if {$distance > $::tap_reach} {
+                continue
+            }
+            # The present feed's arrival is measured at the tap itself.
+            set wire $distance
+            if {$net eq [$input getNet]} {
+                set nearest $input
+                set wire 0.0
+            }
+            set arrival {}
+            foreach scene $scenes {
+                dict set arrival $scene [expr {[pin_latency [get_pins [pin_name $nearest]] $scene] \
+                    + $::tap_wire_cost * $wire}]
+            }
+            dict for {master_name delay} $delays {
+                set miss 0.0
+                foreach scene $scenes {
+                    set predicted [expr {[dict get $arrival $scene] + [dict get $delay $scene] \
+                        - [dict get $reference $scene]}]
+                    set miss [expr {max($miss, abs($predicted - [dict get $wanted $scene]))}]
+                }
+                set cost [expr {$miss + $::tap_load_cost * $distance}]
+                if {$cost < $best_cost} {
+                    set best_cost $cost
+                    set best [list $net $master_name $miss]
+                }
+            }
+        }
+        lassign $best net master_name miss
+        puts [format "tap %s fed from %s as %s, expected error %.1f ps" $name [$net getName] $master_name $miss]
+        if {$net ne [$input getNet]} {
+            lappend changed [$input getNet] $net
+            $input disconnect
+            $input connect $net
+        }
+        if {$master_name ne [$original getName]} {
+            $buffer swapMaster [$db findMaster $master_name]
+            lappend changed [$input getNet] [[$buffer findITerm Y] getNet]
+        }
+        set_dont_touch [get_cells $name]
     }
-    return $left
+    return [lsort -unique $changed]
+}
+
+# On a routed database a tap only changes its feed, since a new master would need legalising.
+proc move_taps {tolerance} {
+    return [tune_taps $tolerance 1.0 0]
 }
 
 # SKEW SCHEDULE
-# Each line names sink pins, the offset in ps from the nominal latency, the path and the reason.
+# Each line names sink pins, the offset in ps from the registers' latency at SS and at FF, the
+# tolerance in ps at both corners, the path and the reason.
 proc read_skew_schedule {} {
     set entries {}
     set handle [open $::skew_schedule]
@@ -242,25 +374,40 @@ proc read_skew_schedule {} {
             continue
         }
         set fields [split $line \t]
-        if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 1]]} {
+        if {[llength $fields] != 6} {
             error "not a skew schedule line: $line"
         }
-        lappend entries [lrange $fields 0 1]
+        foreach value [lrange $fields 1 3] {
+            if {![string is double -strict $value]} {
+                error "not a skew schedule line: $line"
+            }
+        }
+        lappend entries [lrange $fields 0 3]
     }
     close $handle
     return $entries
 }
 
+# Pins and their offsets at SS, which the tree stage and the reports count from.
 proc scheduled_pins {} {
     set found {}
+    dict for {pin entry} [scheduled_entries] {
+        dict set found $pin [lindex $entry 0]
+    }
+    return $found
+}
+
+# Pins with their offsets at SS and FF and their tolerance.
+proc scheduled_entries {} {
+    set found {}
     foreach entry [read_skew_schedule] {
-        lassign $entry pattern offset
+        lassign $entry pattern offset_ss offset_ff tolerance
         set pins [get_pins -quiet $pattern]
         if {[llength $pins] == 0} {
             error "the skew schedule's $pattern matches no pin"
         }
         foreach pin $pins {
-            dict set found [get_full_name $pin] $offset
+            dict set found [get_full_name $pin] [list $offset_ss $offset_ff $tolerance]
         }
     }
     return $found
