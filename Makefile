@@ -33,14 +33,16 @@ early: $(PLACED_DEF)
 ci:
 	bash scripts/ci.sh
 
-# A whole sign-off of the last layout, rebuilt from the sources first, then the project's own checks on
-# the same layout. A failed check shows in the verdict; the checks run either way.
+# A whole sign-off of the last layout, rebuilt from the sources first, then the project's own checks and
+# the read-back of the hand-off views on the same layout. A failed check shows in the verdict; the
+# checks run either way.
 FINAL_CHECKS = CHECK_DB=$(FLOW_DIR)/final.odb CLOCK_DB=$(FLOW_DIR)/final.odb CHECK_NETLIST=$(FLOW_DIR)/final.v \
 	CLOCK_SPEF=$(FLOW_DIR)/final.spef LATENCY_LOGS=build/signoff/full/bench
 
 signoff: $(FINAL_GDS) views
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/full; status=$$?; \
-		$(MAKE) checks $(FINAL_CHECKS) || status=1; exit $$status
+		$(MAKE) checks $(FINAL_CHECKS) || status=1; \
+		$(MAKE) readback || status=1; exit $$status
 
 # FLOW GATES
 # The placed and the routed design against the CI gates: unconstrained endpoints, names in the SDC that

@@ -41,6 +41,7 @@ step early make early
 step route make finish gds
 step check-flow-route make check-flow-route
 step equiv-routed make equiv-placed PLACED_NETLIST=build/flow/final.v
+step readback make readback-bad
 
 # FUNCTION RESULT
 wait $function_pid
