@@ -7,31 +7,61 @@ in the Sorella-LLR interface note, and the structure in the Sorella-LLR block sp
 Hand-off views
 --------------
 
-``make views`` writes the views of the finished layout to ``build/flow/views/``, and ``make gds`` the
-GDS to ``build/flow/final.gds``.
+``make views`` writes the views of the finished layout to ``build/flow/views/``. Each is built from the
+routed database ``build/flow/final.odb`` (or copied from the files beside it) and listed in
+``views.sum`` with its checksum.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 30 46
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``sorella_llr.gds``
      - the routed block with the kit's cells; the ten ``fakeram_256x64`` stay empty cells, to be
        replaced by the memory's own layout
    * - LEF
-     - abstract with pins on their edges and obstructions on M1 to M7
+     - ``sorella_llr.lef``
+     - abstract with pins on their edges and obstructions on M1 to M7; supply pins on M9
    * - Liberty
-     - timing models at SS, TT and FF, each written in a session of its own from an SDC without the
-       driving cells, so that no corner's delays leak into another's view
+     - ``sorella_llr_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models, each written in a session with only its corner loaded and from constraints
+       without the driving cells, so that no corner's delays leak into another's view
    * - netlist
+     - ``sorella_llr.v``
      - the routed netlist with the scan chains
    * - SPEF
+     - ``sorella_llr.spef``
      - parasitics extracted from the routed layout
    * - SDC
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - ``sorella_llr_func.sdc``, ``sorella_llr_shift.sdc``
+     - one a mode, standing alone: no sourced file, every budget a plain ``set_input_delay`` or
+       ``set_output_delay`` against the block's clocks, and the clock arrival it assumes in a comment
+       beside the budgets
    * - skew schedule
-     - ``flow/skew_schedule.tsv``: each scheduled clock offset with its path and reason
+     - ``flow/skew_schedule.tsv``
+     - each scheduled clock offset at SS and FF with its tolerance, path and reason; the skew schedule
+       note explains each
+
+``make readback`` reads the views back as the chip would: a one-instance top on the LEF and each
+Liberty, with the ports driven and loaded as in the chip SDC, is timed at SS and at FF against the flat
+routed netlist with its SPEF, port by port, and KLayout reads the LEF and the GDS into one layout and
+compares their pins and outline. The model's port slacks must stay within 12 ps of the flat ones.
+Two limits of the model stand:
+
+- The reset inputs are bounded with ``set_max_delay -ignore_clock_latency``, which a timing model
+  cannot carry, since it folds the clock latency into its recovery arcs; the top reads their slack
+  larger by the synchronizers' clock latency. Time ``rst_link_n`` and ``rst_ahb_n`` to the block's
+  pins from the chip's own reset tree, and do not read their slack from the model.
+- Where a port's worst path runs through a full adder's internal CON to SN arc, the model leaves that
+  arc out and reads up to 11 ps optimistic (``fab_tx_valid[0]`` and ``fab_tx_valid[3]`` setup at SS in
+  the read-back of run r04). The tolerance covers it; the chip should not spend the last 12 ps of those
+  budgets.
+
+The model's delay arcs take the 5% derates from the chip SDC, as the block's own sign-off does, so read
+the chip SDC whole.
 
 Clocks and resets
 -----------------

@@ -106,6 +106,14 @@ two functional clocks.
 - Scheduled offsets stay within 80 ps of nominal and are listed in the skew schedule with the path and
   reason. The SRAM clock pins run early, because the fakeram inputs need 50 ps of hold at every corner
   and the read data path gains the same time. Any other offset needs a failing path in a run record.
+  The skew schedule note gives each offset, its tolerance and what it costs its neighbours.
+- An offset is built from the delay of the tree levels that the early pin skips, so it shrinks with
+  the cells at FF (to 0.6 to 0.75 of its SS value in run r04). The schedule therefore states it at SS
+  and at FF, and a tolerance for both: -65 ps at SS and -45 ps at FF, within 10 ps, counted from the
+  mean latency of the registers that the SRAM talks to. The tolerance covers the spread of the FF to
+  SS ratio across pins (about 5 ps), the tap's delay steps (a few ps) and the drift from the tree stage
+  to the routed layout (3 ps or less in r04); 10 ps short at FF costs less than one hold buffer an
+  input, and -65 - 10 ps stays within the 80 ps limit.
 - Clock gates (``llr_clock_gate``, an ICG with its test enable on ``scan_en``) gate each 64-bit slot of
   the receive store and each 64-bit group of the trace data stages. The trace valid bits stay on the free
   clock with their reset, so the trace bus resets cleanly and presents each word once.
@@ -350,6 +358,14 @@ floorplan, and the chains are stitched by location after the first global placem
 inside one clock tree, holds at most 1,200 flops and never ends on a synchronizer's first stage. Each
 chain goes up the west half of its strip and back down the east half, so that it starts and ends near
 the south-edge scan pins.
+
+Once the clock tree is built, and before any repair, each chain is ordered again leaf by leaf
+(``flow/scan_restitch.tcl``): it keeps its flops, domain, ports and length, follows the location order
+from leaf group to leaf group, and prefers a next leaf that is clocked no later than the last. A shift
+link between two flops of one leaf needs no hold buffer; in run r04 every one of the 4,386 scan-shift
+hold buffers sat on a link between two leaves, and 12,762 of the 21,863 links crossed leaves. On the
+r04 placement the clock-tree stage then inserted 5,333 hold buffers instead of 6,932 (688 on scan
+shift instead of 2,382), for 13% more scan wire.
 
 Protocol models
 ---------------

@@ -5,7 +5,7 @@ FINAL_GDS := $(FLOW_DIR)/final.gds
 VIEWS_FROM ?= $(FLOW_DIR)
 VIEWS_DIR ?= $(FLOW_DIR)/views
 
-.PHONY: cts groute route eco finish gds views readback readback-bad picture-final
+.PHONY: cts groute route eco finish gds views readback readback-bad picture-final picture-readme
 
 cts: $(FLOW_DIR)/10_cts.sum
 groute: $(FLOW_DIR)/11_groute.sum
@@ -121,3 +121,12 @@ picture-final: $(FLOW_DIR)/reports/final.png
 
 $(FLOW_DIR)/reports/final.png: $(FLOW_DIR)/13_finish.sum flow/picture_final.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture_final.tcl > $(FLOW_DIR)/logs/picture_final.log 2>&1
+
+# README PICTURE
+# Macros and cells filled by what they do over a faint outline of the M8 and M9 mesh, from the DEF.
+picture-readme: $(FLOW_DIR)/reports/readme.png
+
+$(FLOW_DIR)/reports/readme.png: $(FINAL_DEF) flow/picture_readme.py
+	$(PYTHON_EXE) flow/picture_readme.py $(FINAL_DEF) $@ $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef

@@ -186,3 +186,21 @@ hold-classes:
 		$(PNR) scripts/hold_classes.tcl > $(CHECKS_DIR)/hold_classes/$(notdir $(basename $(HOLD_DB))).log 2>&1; \
 		status=$$?; sed -n '/^hold buffers of/,$$p' $(CHECKS_DIR)/hold_classes/$(notdir $(basename $(HOLD_DB))).log; \
 		test $$status -eq 0 || { tail -5 $(CHECKS_DIR)/hold_classes/$(notdir $(basename $(HOLD_DB))).log; exit 1; } )
+
+# SRAM OFFSETS
+# A report with no limit: for each SRAM, its clock offset from its own registers, the hold buffers on
+# its inputs and the worst slack of the paths that the offset serves and moves, at SS and FF, one corner
+# a session. The clock-tree check judges the offsets.
+OFFSETS_DB ?= $(FLOW_DIR)/final.odb
+OFFSETS_SPEF ?= $(FLOW_DIR)/final.spef
+
+.PHONY: sram-offsets
+sram-offsets:
+	@test -f $(OFFSETS_DB) || { echo "FAIL sram-offsets: no database $(OFFSETS_DB)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/sram_offsets
+	for corner in SS FF; do \
+		REPORT_CORNER=$$corner REPORT_DB=$(OFFSETS_DB) REPORT_SPEF=$(OFFSETS_SPEF) THREADS=$(CHECK_THREADS) \
+			$(PNR) scripts/report_sram_offsets.tcl > $(CHECKS_DIR)/sram_offsets/$$corner.log 2>&1 \
+			|| { tail -5 $(CHECKS_DIR)/sram_offsets/$$corner.log; exit 1; }; \
+		grep -v '^\[INFO\|^read \|^wrote ' $(CHECKS_DIR)/sram_offsets/$$corner.log; \
+	done
