@@ -109,11 +109,13 @@ two functional clocks.
   The skew schedule note gives each offset, its tolerance and what it costs its neighbours.
 - An offset is built from the delay of the tree levels that the early pin skips, so it shrinks with
   the cells at FF (to 0.6 to 0.75 of its SS value in run r04). The schedule therefore states it at SS
-  and at FF, and a tolerance for both: -65 ps at SS and -45 ps at FF, within 10 ps, counted from the
+  and at FF, and a tolerance for both: -60 ps at SS and -42 ps at FF, within 10 ps, counted from the
   mean latency of the registers that the SRAM talks to. The tolerance covers the spread of the FF to
   SS ratio across pins (about 5 ps), the tap's delay steps (a few ps) and the drift from the tree stage
   to the routed layout (3 ps or less in r04); 10 ps short at FF costs less than one hold buffer an
-  input, and -65 - 10 ps stays within the 80 ps limit.
+  input. The 80 ps limit holds counted from the SRAM's registers and from the middle of the whole
+  tree: a first layout at -65 ps put two pins 80.0 and 81.4 ps before the middle, because their
+  links' registers stood up to 16 ps after it.
 - Clock gates (``llr_clock_gate``, an ICG with its test enable on ``scan_en``) gate each 64-bit slot of
   the receive store and each 64-bit group of the trace data stages. The trace valid bits stay on the free
   clock with their reset, so the trace bus resets cleanly and presents each word once.

@@ -231,8 +231,9 @@ foreach clock $clocks {
                 $skew [llength $nominal] $skew_limit $early_pin $lowest $late_pin $highest]
     }
 
-    # A scheduled sink stands within its tolerance of its offset at this corner, and within the offset
-    # limit, both counted from its own registers. The distance to the tree's middle is printed too.
+    # A scheduled sink stands within its tolerance of its offset at this corner, counted from its own
+    # registers, and within the offset limit counted both from its own registers and from the tree's
+    # middle, since the specification's nominal latency can be read either way.
     set missed {}
     set count 0
     set worst 0.0
@@ -247,7 +248,8 @@ foreach clock $clocks {
         set from_middle [expr {$value - $middle}]
         set error [expr {$measured - $offset}]
         set worst [expr {max($worst, abs($error))}]
-        set ok [expr {abs($error) <= $tolerance && abs($measured) <= $offset_limit}]
+        set ok [expr {abs($error) <= $tolerance && abs($measured) <= $offset_limit \
+            && abs($from_middle) <= $offset_limit}]
         puts [format "offset %s %s %+.1f ps for %+.0f, tolerance %.0f, against %d registers at %.1f; %+.1f from the tree middle%s" \
             $corner $pin $measured $offset $tolerance $registers $reference $from_middle [expr {$ok ? "" : ", missed"}]]
         if {!$ok} {
