@@ -70,6 +70,12 @@ set bands [band_count]
 set band_height [expr {ceil(sqrt($core_area * $aspect_ratio) / $bands / $row_height) * $row_height}]
 set core_height [expr {$bands * $band_height}]
 set core_width [snap [expr {$core_area / $core_height}] [lindex $macro_snap 0]]
+# The outline froze with the RTL: a later netlist keeps it, and the estimate above is only reported.
+if {[llength $frozen_core] == 2} {
+    puts [format "core from the estimate %.3f x %.3f um, frozen %.3f x %.3f um" $core_width $core_height {*}$frozen_core]
+    lassign $frozen_core core_width core_height
+    set band_height [expr {$core_height / $bands}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \

@@ -50,6 +50,9 @@ set utilization_tolerance 0.02
 set aspect_ratio 1.10
 set aspect_limits {1.0 1.2}
 set core_margin 2.16
+# Core width and height in um, frozen with the RTL at commit 26c4913 (die 180.576 x 198.720 um). An
+# empty list sizes the core from the netlist's area, the utilization and the aspect ratio.
+set frozen_core {176.256 194.400}
 set links_per_band 4
 # Macro origins snap to the site width and M5 pitch in x, and to the row height and M4 pitch in y,
 # so that the SRAM's M4 pins sit on tracks.

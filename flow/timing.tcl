@@ -284,7 +284,15 @@ proc tune_taps {threshold {share 1.0} {resize 1}} {
         unset_dont_touch [get_cells $name]
         set original [$buffer getMaster]
         set delays {}
-        foreach master_name [expr {$resize ? $::tap_masters : [list [$original getName]]}] {
+        # Without resizing, only the threshold flavours of the present master are tried: they share
+        # its layout and pins, so the tap's wires stay as routed.
+        if {$resize} {
+            set masters $::tap_masters
+        } else {
+            regsub {_ASAP7_75t_(R|L|SL)$} [$original getName] {} base
+            set masters [lmap flavour {R L SL} {string cat $base _ASAP7_75t_ $flavour}]
+        }
+        foreach master_name $masters {
             set master [$db findMaster $master_name]
             if {$master eq "NULL"} {
                 error "no tap master $master_name"
@@ -351,14 +359,17 @@ proc tune_taps {threshold {share 1.0} {resize 1}} {
         }
         if {$master_name ne [$original getName]} {
             $buffer swapMaster [$db findMaster $master_name]
-            lappend changed [$input getNet] [[$buffer findITerm Y] getNet]
+            if {$resize} {
+                lappend changed [$input getNet] [[$buffer findITerm Y] getNet]
+            }
         }
         set_dont_touch [get_cells $name]
     }
     return [lsort -unique $changed]
 }
 
-# On a routed database a tap only changes its feed, since a new master would need legalising.
+# On a routed database a tap changes its feed or its threshold flavour, never its size, since a new
+# size would need legalising.
 proc move_taps {tolerance} {
     return [tune_taps $tolerance 1.0 0]
 }
