@@ -32,6 +32,34 @@ proc drop_wire {net} {
     return 0
 }
 
+# Signal nets named in a router marker of a report.
+proc marker_nets {report} {
+    set names {}
+    if {![file exists $report]} {
+        return {}
+    }
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {srcs:(.*)} $line -> sources]} {
+            foreach source $sources {
+                if {[regexp {^net:(.+)$} $source -> name]} {
+                    lappend names $name
+                }
+            }
+        }
+    }
+    close $handle
+    return [lsort -unique $names]
+}
+
+proc drop_marker_nets {report} {
+    set dropped 0
+    foreach name [marker_nets $report] {
+        incr dropped [drop_wire [[ord::get_db_block] findNet $name]]
+    }
+    return $dropped
+}
+
 # TAPS
 # Early taps that routing has moved too far from their offsets are fed anew.
 global_route -start_incremental
@@ -88,6 +116,10 @@ if {$setup_misses + $hold_misses > 0} {
     }
     puts "eco: $rerouted nets to route again"
 }
+# The nets of any marker that detailed routing left are routed again too.
+set marked [drop_marker_nets $build_dir/reports/12_route_drc.rpt]
+puts "eco: $marked nets of router markers to route again"
+incr rerouted $marked
 global_route -end_incremental
 
 set violations 0
@@ -96,10 +128,25 @@ if {$rerouted > 0} {
         -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
     set violations [detailed_route_num_drvs]
 }
+# MARKERS
+# A marker left after the ECO's route costs its nets their wires and one more route, a few rounds at
+# most.
+for {set round 0} {$violations > 0 && $round < $eco_marker_rounds} {incr round} {
+    global_route -start_incremental
+    set marked [drop_marker_nets $build_dir/reports/eco_drc.rpt]
+    global_route -end_incremental
+    puts "eco: marker round [expr {$round + 1}], $marked nets routed again"
+    if {$marked == 0} {
+        break
+    }
+    detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+        -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+    set violations [detailed_route_num_drvs]
+}
 
 # The database is saved ahead of extraction, which drops the router's patches.
 save_stage eco
-if {$setup_misses + $hold_misses + [llength $retuned] > 0} {
+if {$setup_misses + $hold_misses + $rerouted > 0} {
     extract_for_timing $build_dir/eco.spef
     read_tree_constraints
 }

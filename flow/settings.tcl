@@ -238,6 +238,8 @@ set eco_setup_margin 0
 set eco_hold_margin 2
 # Early taps further than this from their offset on extracted wires are fed anew.
 set eco_tap_tolerance 15.0
+# Rounds of routing again the nets of markers that the ECO's route leaves.
+set eco_marker_rounds 3
 
 # VIEWS
 # Each corner's timing model comes from a session of its own.
