@@ -71,7 +71,8 @@ bench-bad:
 	bash scripts/bench_bad.sh
 
 # PICTURES FOR THE RECORDS
-# The committed pictures in runs/ are the flow's pictures reduced to 600 pixels and 64 colours.
-run-pictures: $(FLOW_DIR)/reports/final.png $(FLOW_DIR)/reports/placed.png
-	convert $(FLOW_DIR)/reports/final.png -resize 600x -colors 64 runs/layout.png
+# runs/layout.png is drawn by flow/picture_readme.py from the final DEF; runs/placed.png is the
+# placed picture of run r03.
+run-pictures: $(FLOW_DIR)/reports/readme.png $(FLOW_DIR)/reports/placed.png
+	cp $(FLOW_DIR)/reports/readme.png runs/layout.png
 	convert $(FLOW_DIR)/reports/placed.png -resize 600x -colors 32 runs/placed.png

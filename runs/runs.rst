@@ -99,7 +99,34 @@ rows marked sign-off, which come from ``signoff run``.
      - 
      - 0
      - 5.35% hold buffers, 12.98% SLVT, 14 passed, 0 failed
+   * - r10
+     - IR drop split by layer (``make ir-split``), r04 layout and the new grid on it
+     - GDS
+     - 
+     - 
+     - 
+     - 20 (new grid, placement)
+     - 
+     - solved drop 27.7 / 25.2 mV as drawn, 10.8 / 10.5 mV with the new grid (VDD / VSS)
+   * - r11
+     - clock-tree stage trials: offsets per corner, offset 0, leaf-order scan
+     - clock tree, detailed route
+     - +27.2 (tree stage)
+     - 0
+     - +5.4 (FF)
+     - 
+     - 
+     - 5,333 hold buffers with leaf-order scan against 6,932
+   * - r12
+     - layout: new grid, frozen outline, reset bypass cell, offsets -60/-42 ps, leaf-order scan
+     - GDS, views
+     - +35.2
+     - 0
+     - +6.4 (FF)
+     - 20 at global route
+     - 0
+     - 15,992 um2 of cells, 4.04% hold buffers, 14.7% SLVT
 
-Run r05 is sign-off's function checks, ``--only lock,design,bench,mutants,coverage``. The pictures
-``layout.png`` (routed, r04) and ``placed.png`` (r03) are the flow's pictures reduced by ``make
-run-pictures``.
+Run r05 is sign-off's function checks, ``--only lock,design,bench,mutants,coverage``. The picture
+``layout.png`` (routed, r12) is drawn by ``flow/picture_readme.py`` and ``placed.png`` (r03) is the
+flow's placed picture, both copied by ``make run-pictures``.
