@@ -122,7 +122,12 @@ puts "eco: $marked nets of router markers to route again"
 incr rerouted $marked
 global_route -end_incremental
 
+# eco_drc.rpt always describes the routing that the ECO leaves: without a route of its own it is the
+# detailed route's report.
 set violations 0
+if {$rerouted == 0} {
+    file copy -force $build_dir/reports/12_route_drc.rpt $build_dir/reports/eco_drc.rpt
+}
 if {$rerouted > 0} {
     detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
         -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
