@@ -350,7 +350,8 @@ M5 2 mV, the rails 3 mV, and 3.6 mV left over.
 **Result.** On the r04 placement the new grid solves to 10.8 mV (1.55%) on VDD and 10.5 mV (1.49%)
 on VSS (run r10, against 27.7 and 25.2 mV for the r04 grid); the solved share of each layer group is
 within its allotment but M6 over the SRAMs (4.4 mV). The figure that signs the grid off is sign-off's
-IR check on the final layout.
+IR check on the final layout: 10.6 mV (1.52%) on VDD and 11.1 mV (1.59%) on VSS on the r12 layout
+(run r13), within the 2.8% aim.
 
 Scan
 ----

@@ -172,3 +172,12 @@ Cost in routing, judged at global route on the r04 netlist (flow from the power 
 the first routes overflowed 14,318 tracks against 15,841, and the final global route 21 tracks on 20
 gcells against 15 on 15, one or two tracks each and all horizontal, none vertical (M5 is vertical). Setup at
 global route: +41.8 ps against +39.2 ps.
+
+On the final layout
+-------------------
+
+The r12 layout carries this grid. ``make ir-split`` on it, with the instance power of the whole
+sign-off run r13, solves the worst drop to 10.2 mV on VDD (at link 5's SRAM) and 9.7 mV on VSS (at
+link 1's SRAM), the largest shares being M6 over the SRAMs (4.1 mV) and bump to M8 (2.5 to 2.7 mV).
+Sign-off's own IR check in run r13 gives 10.6 mV (1.52%) on VDD and 11.1 mV (1.59%) on VSS against the
+specification's 3%.
