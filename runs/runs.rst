@@ -127,6 +127,24 @@ rows marked sign-off, which come from ``signoff run``.
      - 0
      - 15,992 um2 of cells, 4.04% hold buffers, 14.7% SLVT
 
+   * - r13
+     - whole sign-off of r12 with ``--record`` (91 minutes)
+     - GDS
+     - +40.3
+     - 0
+     - +6.4 (FF)
+     - 
+     - 0
+     - 130.6 mW, IR 1.52% / 1.59%; all checks passed but the two stale pending rows
+   * - r14
+     - CI on a clean clone (``.ci/run``, 34 minutes)
+     - GDS, views
+     - +35.2
+     - 0
+     - +6.4 (FF)
+     - 20 at global route
+     - 0
+     - 15 passed, 0 failed; layout identical to r12
 Run r05 is sign-off's function checks, ``--only lock,design,bench,mutants,coverage``. The picture
 ``layout.png`` (routed, r12) is drawn by ``flow/picture_readme.py`` and ``placed.png`` (r03) is the
 flow's placed picture, both copied by ``make run-pictures``.
