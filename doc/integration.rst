@@ -89,6 +89,31 @@ The port budgets count from the mean clock arrival at the block's registers, so 
 must be balanced to that arrival at the pins. Every input is registered within a short distance of its
 pin, and every output comes from a register, apart from the scan chain ends.
 
+The mean arrival after the edge at the block's clock pin, in ps, on the routed layout of run r12 with
+the port environment of the constraints, one corner a session (``make views`` writes it beside the
+budgets in each chip SDC). The chip balances its own registers on these paths to the block's clock
+pin plus this latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_link``
+     - 290.3
+     - 219.3
+     - 180.8
+   * - ``clk_ahb``
+     - 146.0
+     - 107.5
+     - 87.4
+   * - ``clk_test`` (``shift``)
+     - 307.6
+     - 232.1
+     - 191.7
+
 .. list-table::
    :header-rows: 1
    :widths: 30 20 20 30
@@ -137,6 +162,12 @@ Every flop except the four reset synchronizer flops is a scan flop. There are 22
 from ``scan_in[i]`` to ``scan_out[i]``. ``SDFHx1`` has only a QN output, so a chain inverts once for
 each flop. The chain lengths and their inversion are printed by ``make check-scan``.
 
+The chains follow the clock tree's leaves, not the location alone, so that shift needs few hold
+buffers; the order of each chain's flops is in ``build/flow/scan_chains.txt``, which the flow writes
+with the layout, and a pattern generator must take it from there. In ``shift`` (``test_mode`` and
+``scan_en`` at 1) ``clk_test`` clocks every flop through the root muxes, and both reset synchronizers
+pass their reset pins straight through their bypass cells, so the resets act at once in test.
+
 Power
 -----
 
@@ -154,4 +185,7 @@ run r07 (where, with straps every 21.6 um, each bump met one strap); the chip mu
 an upper grid on M9 that feeds each strap at least as often.
 ``scripts/bump_sources.py`` prints the feed points that sign-off uses.
 
-The IR-drop run takes the workload's power and 3 mW more for each SRAM, 30 mW in all.
+The IR-drop run takes the workload's power and 3 mW more for each SRAM, 30 mW in all. On the
+workload at 1.35 GHz the block draws 130.6 mW at TT (run r13): 67.8 mW in the SRAMs with the added
+3 mW each, 10.6 mW in the clock network and 1.5 mW of leakage; the static drop at the bumps is 1.52%
+on VDD and 1.59% on VSS.
