@@ -516,7 +516,8 @@ across a link reset.
 
 Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. The eleven runs take about 3 s
 of CPU together. Sign-off's coverage check reads 100% of lines and 99.3% of branches, and its mutants
-check catches 29 of 30 mutants over all modules and 20 of 20 in control logic (run r05). The survivor
+check catches 29 of 30 mutants over all modules and 20 of 20 in control logic (run r05; in run r13,
+with the reset bypass cell, 100% of lines, 99.6% of branches and the same mutants). The survivor
 stuck ``store_accept`` at 1 in the store's head update. By our reading of the RTL it changes ``head``
 only while no slot is full, when nothing reads it, so no port can show it. Sign-off's own proof did
 not decide it, and no proof of ours stands behind that reading.
@@ -530,4 +531,5 @@ Sign-off
 limits in ``signoff/sorella_llr.limits.toml``. The block is one flat level, so sign-off times the flat
 layout directly and flat timing across a hierarchy does not apply. The IR-drop run feeds the grid at
 bump positions on M9 rather than over every strap, so that the drop is that of a real supply.
-``signoff/pending`` lists what is not met, with its figure.
+``signoff/pending`` lists what is not met, with its figure; it is empty since run r13, in which every
+check passed.
