@@ -145,6 +145,15 @@ rows marked sign-off, which come from ``signoff run``.
      - 20 at global route
      - 0
      - 15 passed, 0 failed; layout identical to r12
+   * - r15
+     - release 1.0: ``make signoff`` on a clean clone of d022cbd (1 h 59 min)
+     - GDS, views
+     - +40.3
+     - 0
+     - +6.4 (FF)
+     - 
+     - 0
+     - SIGNOFF PASS, 28 passed; project checks and read-back pass
 Run r05 is sign-off's function checks, ``--only lock,design,bench,mutants,coverage``. The picture
 ``layout.png`` (routed, r12) is drawn by ``flow/picture_readme.py`` and ``placed.png`` (r03) is the
 flow's placed picture, both copied by ``make run-pictures``.
