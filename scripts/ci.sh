@@ -29,6 +29,13 @@ signoff run signoff/sorella_llr.toml -j 6 --only lock,design,bench,coverage,muta
     > "$log_dir/function.log" 2>&1 &
 function_pid=$!
 
+# ECO FUNCTION
+# The ECO's bench runs on the patched copy of the sources.
+step eco-src make eco-src
+signoff run signoff/sorella_llr_eco.toml -j 2 --only lock,design,bench --out build/signoff/ci_eco_function \
+    > "$log_dir/eco_function.log" 2>&1 &
+eco_function_pid=$!
+
 # FLOW AT FULL SIZE
 step synth make synth
 step equiv-fault make equiv-fault
@@ -37,24 +44,55 @@ step check-flow-place make check-flow-place
 step check-flow-bad make check-flow-bad
 step check-floorplan make check-floorplan
 step check-floorplan-bad make check-floorplan-bad
-step early make early
+
+# The early sign-off of the placed DEF runs beside the route. It calls signoff directly, because two
+# makes at once would both rewrite the flow's content sums.
+early_start=$SECONDS
+echo "== early: signoff run --early on the placed DEF, beside the route"
+signoff run signoff/sorella_llr.toml --early build/flow/8_place.def --out build/signoff/early \
+    > "$log_dir/early.log" 2>&1 &
+early_pid=$!
 step route make finish gds
+wait $early_pid
+early_status=$?
+if [ $early_status -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS early ($((SECONDS - early_start)) s)"
+else
+    failed=$((failed + 1))
+    failures="$failures early"
+    echo "FAIL early ($((SECONDS - early_start)) s)"
+    tail -40 "$log_dir/early.log"
+fi
 step check-flow-route make check-flow-route
 step equiv-routed make equiv-placed PLACED_NETLIST=build/flow/final.v
 step readback make readback-bad
 
-# FUNCTION RESULT
-wait $function_pid
-function_status=$?
-tail -25 "$log_dir/function.log"
-if [ $function_status -eq 0 ] && grep -q '^SIGNOFF \(PARTIAL\|OPEN\)' "$log_dir/function.log"; then
-    passed=$((passed + 1))
-    echo "PASS function"
-else
-    failed=$((failed + 1))
-    failures="$failures function"
-    echo "FAIL function (exit $function_status)"
-fi
+# ECO LAYOUT
+step eco-synth make eco-synth
+step eco-layout make eco-layout
+step check-flow-eco make check-flow-eco
+step equiv-eco make equiv-eco
+
+# FUNCTION RESULTS
+# $1 is the name of the run and its log, $2 its process.
+function_result() {
+    local name=$1
+    wait "$2"
+    local status=$?
+    tail -25 "$log_dir/$name.log"
+    if [ $status -eq 0 ] && grep -q '^SIGNOFF \(PARTIAL\|OPEN\)' "$log_dir/$name.log"; then
+        passed=$((passed + 1))
+        echo "PASS $name"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL $name (exit $status)"
+    fi
+}
+
+function_result function $function_pid
+function_result eco_function $eco_function_pid
 
 
 # PROJECT CHECKS
