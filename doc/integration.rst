@@ -63,6 +63,29 @@ Two limits of the model stand:
 The model's delay arcs take the 5% derates from the chip SDC, as the block's own sign-off does, so read
 the chip SDC whole.
 
+Release 1.1
+-----------
+
+Release 1.1 changes two register values: ``TIMEOUT`` resets to 320 and ``LLR_ID`` reads version 2. It
+is an ECO on the routed layout of release 1.0, and for the chip only the GDS and the timing models
+change. Ports, pins, pin order, outline, placement, clock tree and the M8 and M9 supply mesh are as in
+1.0, which sign-off's frozen check holds (run r17).
+
+``make eco-views`` writes the views of 1.1 to ``build/eco/flow/views/`` from the ECO's database, the
+same way as above, and ``make eco-readback`` reads them back against that database's flat timing
+(worst difference 5.9 ps at SS and 4.0 ps at FF, LEF and GDS agree, run r16).
+
+- The LEF is byte for byte 1.0's, and so are the chip SDCs but for the comment that names the
+  database, with the same clock arrivals.
+- The Liberty models change. On 3,795 ports the model's slack moved by 2 ps or less at SS and FF
+  except on five: ``bar_cycle[9]`` loses 24.7 ps of setup at SS (74.7 ps left) and gains 25.9 ps of
+  hold, ``bar_cycle[8]`` loses 12.4 ps (87.1 ps left), ``bar_ready`` 4.5 ps, and ``fab_rx_data[424]``
+  and ``fab_tx_data[526]`` move by 2.3 to 4.3 ps. The registers behind ``bar_cycle[8]`` and
+  ``bar_cycle[9]`` also feed the new read gates of ``LLR_ID``, so their nets were routed again; the
+  other three moved with wires that the router shifted beside the patch.
+- The netlist, SPEF and GDS are the ECO's. The GDS adds 38 cells and removes 41; the SRAMs stay empty
+  cells as in 1.0.
+
 Clocks and resets
 -----------------
 

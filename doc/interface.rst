@@ -329,6 +329,10 @@ Replay
 - Latency: when the trailer that carries the NAK is on ``phy_rx`` in cycle 0, the first replayed flit is
   on ``phy_tx`` in cycle 7. The same schedule is used whether or not a frame was cut. The specification's
   limit is 9 cycles.
+- Timeout latency: the first flit of a timeout replay is on ``phy_tx`` ``TIMEOUT`` + 9 cycles after the
+  trailer that last moved ``acked`` was on ``phy_rx``, ``TIMEOUT`` + 2 cycles after the first flit of the
+  last replay, or ``TIMEOUT`` + 4 cycles after the first flit of a frame started with nothing outstanding,
+  whichever of the three comes last.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -442,7 +446,7 @@ The AHB-Lite slave takes 32-bit word accesses at 12-bit byte addresses. Every re
    * - 0x000
      - ``LLR_ID``
      - RO
-     - [31:16] 0x4C52, [15:8] version 1, [7:0] ``LINKS``
+     - [31:16] 0x4C52, [15:8] version 2, [7:0] ``LINKS``
    * - 0x004
      - ``LINK_ENABLE``
      - RW
@@ -473,7 +477,7 @@ Link *n* has its registers at 0x100 + 0x40 *n*.
    * - 0x00
      - ``TIMEOUT``
      - RW
-     - [15:0] replay timeout in ``clk_link`` cycles, reset 512, 0 stops the timer
+     - [15:0] replay timeout in ``clk_link`` cycles, reset 320, 0 stops the timer
    * - 0x04
      - ``STATUS``
      - RO
@@ -510,3 +514,6 @@ Link *n* has its registers at 0x100 + 0x40 *n*.
      - ``ACK_WINDOW``
      - counter
      - ACK or NAK values outside the window
+
+This note describes release 1.1. Release 1.0 reset ``TIMEOUT`` to 512 and read version 1 in ``LLR_ID``,
+and is otherwise the same at the ports and registers.

@@ -131,6 +131,12 @@ at FF (middle 182.6 ps), run r12.
 Every pin stands within its tolerance at both corners (largest error 5.9 ps at SS and 4.0 ps at FF,
 ``make check-clock-tree``), and no SRAM input has a hold buffer.
 
+Release 1.1 moved no scheduled offset. Its ECO leaves the clock tree as it was (sign-off's frozen
+check found no change to the tree's cells, places or sinks in run r17), and ``make sram-offsets`` on the
+ECO's database (run r16) gives every offset in the table above, from the SRAM's registers and from the
+tree's middle, at SS and at FF, to the same 0.1 ps, with no hold buffer on an SRAM input. The worst
+slacks below are also the same on both layouts.
+
 Paths served and paths moved
 ----------------------------
 

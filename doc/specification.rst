@@ -221,6 +221,60 @@ local ``acked`` moves in its cycle 3. So the slot is free 240 cycles after its f
 S+32 needs it 256 cycles after frame S at full rate: 16 cycles to spare, of which the framer's window
 decision takes one. At 113 cycles each way full rate still holds.
 
+Replay timeout
+~~~~~~~~~~~~~~
+
+The replay timer reads 0 in the cycle in which ``acked`` takes a new value, in the cycle in which the
+buffer address register takes a replay's first address (cycle 3 of the latency table), and while nothing
+is outstanding. It reads ``TIMEOUT`` that many cycles later, and in the next cycle the pointer loop
+starts a replay unless an ACK that moves ``acked`` is decoded in that same cycle. So at the reset value
+of 320 the ACK must move ``acked`` by the timer's cycle 322 at the latest. Counting from the timer's
+cycle 0, in a loss-free exchange:
+
+- A frame started with nothing outstanding has its first flit written in cycle 0. As in the window
+  count, its trailer leaves ``phy_tx`` in cycle 9, reaches the partner in cycle 117, and the partner's
+  ``expected`` moves in cycle 120.
+- A saturated partner has a trailer in its merge register every 8 cycles, so the first one that carries
+  the new ACK leaves by cycle 128. An idle partner raises a control frame in cycle 121, and its trailer
+  leaves in cycle 131, which is the later case.
+- That trailer reaches us in cycle 239, and ``acked`` moves in its cycle 3, cycle 242.
+- When ``acked`` moves, the oldest frame still outstanding was started before that cycle, so its ACK
+  comes no later than for a frame started with nothing outstanding.
+- After a replay start the first replayed flit leaves in cycle 4 (cycle 7 of the latency table), and its
+  trailer in cycle 11, two cycles later than a new frame's. If the partner already holds the frame
+  because its first ACK was lost, the duplicate's report is registered once more before the control
+  frame starts, which costs one more cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Timer restarted by
+     - Trailer leaves ``phy_tx``
+     - ``acked`` moves
+     - Margin at 320
+   * - a frame started with nothing outstanding
+     - 9
+     - 242
+     - 80
+   * - ``acked`` moving
+     - 9 or earlier
+     - 242 or earlier
+     - 80 or more
+   * - a replay start, frame accepted
+     - 11
+     - 244
+     - 78
+   * - a replay start, frame a duplicate
+     - 11
+     - 245
+     - 77
+
+The smallest ``TIMEOUT`` that never replays in a loss-free exchange is therefore 243, and the reset value
+of 320 leaves 77 cycles over the worst case, enough for a one-way flight of up to 146 cycles. Release 1.0
+reset ``TIMEOUT`` to 512. The interface note gives the cycle of a timeout replay at the ports, and the
+testbench's ``errors`` and ``reset_link`` runs check it exactly after a lost NAK and a lost last ACK.
+
 Throughput
 ~~~~~~~~~~
 
@@ -447,7 +501,8 @@ Decisions that the models forced, now part of the rules:
 - The words of a cut frame already in the pipe are sent, so the words written are the words sent. The
   gap falls in cycle 6 and the replay starts in cycle 7.
 - The replay timeout must exceed the round trip plus the wait for a trailer, about 256 cycles, or every
-  replay restarts before its ACK returns and the link livelocks. The reset value is 512.
+  replay restarts before its ACK returns and the link livelocks. The reset value is 320, derived under
+  Replay timeout.
 
 The counterexamples found on broken rules became testbench checks: old frames after a reset
 (``reset_link`` and ``quiet_edge``), a cut at every flit position (``nak_positions``), a lost control
@@ -490,7 +545,9 @@ across a link reset.
    * - ``workload``
      - every fabric source saturated with the 216-cycle round trip; prints ``frames_per_kcycle``
    * - ``errors``
-     - random CRC corruption and lost flits, a lost acknowledgment that makes a duplicate, counters
+     - random CRC corruption and lost flits, a lost acknowledgment that makes a duplicate, counters; in
+       release 1.1 also a lost NAK trailer and a lost last ACK, each replayed in exactly the cycle that
+       a written ``TIMEOUT`` gives
    * - ``nak_positions``
      - a NAK at every flit position of a new frame, also within 32 frames of reset; cut frames' counts
        and payload; prints ``nak_to_replay_cycles``
@@ -502,13 +559,17 @@ across a link reset.
      - ``fab_tx_ready`` in the cycles around close and release, tags, early closes, enable changes between
        close and release, stale done flags; prints ``ack_to_release_cycles``
    * - ``registers``
-     - reset values, access rules, counters, ERROR responses, a write that meets a counted event
+     - reset values (``TIMEOUT`` 320 and ``LLR_ID`` version 2 in release 1.1), access rules, counters,
+       ERROR responses, a write that meets a counted event
    * - ``reset_link``
      - the link reset alone at a random phase in mid-traffic, outputs only at clock edges, old frames in
-       the channel, a fabric transfer and a ``bar_close`` in the first cycle after the reset
+       the channel, a fabric transfer and a ``bar_close`` in the first cycle after the reset; in release
+       1.1 also ``TIMEOUT`` back at 320 after the link reset alone, and two lost last ACKs and a lost NAK
+       replayed in exactly the cycle that the reset value gives
    * - ``reset_ahb``
      - the AHB reset alone during accesses and traffic, an access in the first cycle after it, part at
-       250 MHz
+       250 MHz; in release 1.1 also ``TIMEOUT`` and ``LLR_ID`` after the AHB reset alone and after both
+       resets
    * - ``trace``
      - each trace word exactly once, two cycles later, and after reset
    * - ``quiet_edge``
@@ -531,5 +592,55 @@ Sign-off
 limits in ``signoff/sorella_llr.limits.toml``. The block is one flat level, so sign-off times the flat
 layout directly and flat timing across a hierarchy does not apply. The IR-drop run feeds the grid at
 bump positions on M9 rather than over every strap, so that the drop is that of a real supply.
-``signoff/pending`` lists what is not met, with its figure; it is empty since run r13, in which every
-check passed.
+The open items stand in ``tb/pending``, which is locked with one row that names no check. Sign-off
+reads one list only, so ``signoff/pending`` is gone, and a miss of either configuration cannot be
+listed while the locked list stays as it is. Nothing has been open since run r13, in which every check
+passed.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 resets every link's ``TIMEOUT`` to 320 and reads version 2 in ``LLR_ID``. It is made as an
+ECO on the routed database of release 1.0, whose RTL, testbench and scripts stay as they are, so that
+``make`` still rebuilds 1.0 byte for byte. The RTL and testbench changes are ``eco/rtl.patch`` and
+``eco/tb.patch``, which make applies to a copy of ``rtl/`` and ``tb/`` in ``build/eco/src``.
+
+The patched RTL is synthesized with the release's script, libraries and constraints into 76,702 cells
+by synthesis's own count (76,692 as sign-off's ``synth_cells``, which leaves out the ten SRAMs). That
+netlist is ``files.synth`` of the ECO's configuration, ``signoff/sorella_llr_eco.toml``, which includes
+the same locked limits. A small change of constants moves synthesis everywhere (603 cells fewer than
+1.0's 77,305), so the ECO does not take that netlist's layout but only the logic of the registers that
+changed.
+
+- ``eco/cone_patch.py`` simulates the routed 1.0 netlist and the new one with 4,096 random patterns on
+  every input port, flop output and SRAM output, named alike in both, and compares the D input of every
+  flop, the inputs of every clock gate and SRAM, and every output but the scan outputs. Exactly 32
+  points differ: bits 6, 8 and 9 of ``TIMEOUT`` in each of the ten links, and bits 8 and 9 of the block
+  read register ``block_rdata_q``.
+- Each changed register's fan-in cone is copied from the new netlist, gate by gate, back to the first
+  net whose simulated values equal those of a net of the routed database, and takes that net, from the
+  driver nearest to the changed register where several nets carry the same values. This copies 38 cells (20 AO221x1, 11 AO32x1, 3 INVx1 and 4 others) and
+  leaves 41 cells of the old cones, two of them repair buffers, without a load. A missed difference
+  would show in the equivalence proof of the final netlist, which sign-off's ``equiv`` check and
+  ``make equiv-eco`` both run.
+- ``eco/1_patch.tcl`` connects the copies, removes the dead cells, and places each new cell at the mean
+  of the routed pins on its nets, legalized with every routed cell LOCKED. The paths through the patch
+  are judged with placement estimates and again on incremental global routes, and the 111 nets whose
+  pins changed lose their wires and are routed again.
+- ``eco/2_repair.tcl`` repairs slew, setup and hold only where a path through the patch misses 10 ps of
+  setup or 5 ps of hold, with every other cell and net under dont_touch, and routes what it changes. The
+  finish and GDS steps are the release's own scripts, run in ``build/eco/flow``.
+
+The ECO configuration's ``[frozen]`` table starts from the routed 1.0 DEF and keeps the ports, pins,
+pin order, outline, placement and clock tree, and the layers M8, M9, V7 and V8, which carry only the
+supply mesh. The 41 removed cells are its only exception. Its goals were set from the patch before the
+run: at most 70 cells added (the 38 copies and one repair buffer for each changed register), at most 41
+removed, none moved, and setup and hold slack no more than 5 ps below release 1.0's (0.035308 ns and
+0.001429 ns).
+
+The router takes up the rerouted nets on M1 to M7, so those layers change. It also cleans metal patches
+and moves wires on neighbouring nets that it was not asked to route, which sign-off counts as rerouted
+nets. Two ways to hold those nets were tried and failed: dont_touch on every other net left the
+router's result unchanged, and giving every other net its 1.0 wiring back after the route left 142
+router violations, 25 of them shorts, because the new routes lean on the moved wires. So the ECO keeps
+the router's result as it is.
