@@ -154,6 +154,42 @@ rows marked sign-off, which come from ``signoff run``.
      - 
      - 0
      - SIGNOFF PASS, 28 passed; project checks and read-back pass
+   * - r16
+     - release 1.1 ECO on the routed 1.0 database: 38 cells copied, 41 removed, 111 nets routed again
+     - GDS, views
+     - +35.3
+     - 0
+     - +6.4 (FF)
+     - none at incremental global route
+     - 0
+     - 15,992 um2 of cells, 4.04% hold buffers, 14.7% SLVT
+   * - r17
+     - whole sign-off of the ECO (r16) with ``--record`` (97 minutes)
+     - GDS
+     - +37.8
+     - 0
+     - +6.4 (FF)
+     - 
+     - 0
+     - SIGNOFF PASS, 29 passed; frozen and goals pass; 130.6 mW, IR 1.52% / 1.59%
+   * - r18
+     - CI with the ECO on a clean clone (``.ci/run``, 39 minutes)
+     - GDS, both layouts
+     - +35.3 (ECO)
+     - 0
+     - +6.4 (FF)
+     - 
+     - 0
+     - 21 passed, 0 failed; both layouts identical to the working tree's
+   * - r19
+     - release 1.1: ``make signoff`` on a clean clone (1 h 54 min; its commit was not kept), the release's sign-off again
+     - GDS, views, both layouts
+     - +37.8 (ECO)
+     - 0
+     - +6.4 (FF)
+     - 
+     - 0
+     - ECO SIGNOFF PASS, 30 passed; release's run killed by memory, run again: SIGNOFF PASS, 29 passed; project checks and read-back pass on both
 Run r05 is sign-off's function checks, ``--only lock,design,bench,mutants,coverage``. The picture
 ``layout.png`` (routed, r12) is drawn by ``flow/picture_readme.py`` and ``placed.png`` (r03) is the
 flow's placed picture, both copied by ``make run-pictures``.
