@@ -1,11 +1,11 @@
 r16: the release 1.1 ECO on the routed 1.0 database
 ====================================================
 
-``make eco-layout`` at commit 092743f (a commit of an earlier
-history that was not kept; this history holds the files as they stood at that history's end), on 8 threads, from the routed 1.0 database (run r12's layout,
-rebuilt byte for byte by every clean build since) and the patched RTL's netlist (76,702 cells). The
-patch stage took 110 s, the repair stage 32 s and the finish 41 s; the patch stage peaked at 4.4 GB.
-Two builds into separate folders gave the same database and DEF byte for byte.
+``make eco-layout`` at commit 092743f (a commit of an earlier history that was not kept; this history
+holds the files as they stood at that history's end), on 8 threads, from the routed 1.0 database (run
+r12's layout, rebuilt byte for byte by every clean build since) and the patched RTL's netlist (76,702
+cells). The patch stage took 110 s, the repair stage 32 s and the finish 41 s; the patch stage peaked at
+4.4 GB. Two builds into separate folders gave the same database and DEF byte for byte.
 
 The patch
 ---------

@@ -1,9 +1,10 @@
 r17: whole sign-off of the ECO with --record
 ============================================
 
-``signoff run signoff/sorella_llr_eco.toml -j 8 --record`` on the r16 layout at commit 092743f (a commit of an earlier
-history that was not kept; this history holds the files as they stood at that history's end), while
-run r18 (CI on a clean clone) ran beside it for its first 40 minutes. It took 97 minutes and passed:
+``signoff run signoff/sorella_llr_eco.toml -j 8 --record`` on the r16 layout at commit 092743f (a commit
+of an earlier history that was not kept; this history holds the files as they stood at that history's
+end), while run r18 (CI on a clean clone) ran beside it for its first 40 minutes. It took 97 minutes and
+passed:
 
 .. code-block:: text
 

@@ -1,10 +1,11 @@
 r18: CI with the ECO on a clean clone
 =====================================
 
-``.ci/run`` on a fresh clone of commit 092743f (a commit of an earlier
-history that was not kept; this history holds the files as they stood at that history's end) with an empty ``build/``, while run r17 was in its
-checks beside it on the same machine. It took 2,348 s (39 minutes) and passed: 21 passed, 0 failed.
-The release's layout and the ECO's are byte for byte those of the working tree (DEF by checksum).
+``.ci/run`` on a fresh clone of commit 092743f (a commit of an earlier history that was not kept; this
+history holds the files as they stood at that history's end) with an empty ``build/``, while run r17 was
+in its checks beside it on the same machine. It took 2,348 s (39 minutes) and passed: 21 passed, 0
+failed. The release's layout and the ECO's are byte for byte those of the working tree (DEF by
+checksum).
 
 .. code-block:: text
 

@@ -1,10 +1,11 @@
 r19: release 1.1, make signoff on a clean clone
 ===============================================
 
-``make signoff`` on a fresh clone of commit 15af10b (a commit of an earlier
-history that was not kept; this history holds the files as they stood at that history's end), standing beside the locked copies so that ``lock``
-is judged, with an empty ``build/``. It rebuilt release 1.0 and the ECO, and both layouts are byte for
-byte those of the working tree (DEF, GDS, netlist and SPEF of each, by checksum); the ECO's LEF is 1.0's.
+``make signoff`` on a fresh clone of commit 15af10b (a commit of an earlier history that was not kept;
+this history holds the files as they stood at that history's end), standing beside the locked copies so
+that ``lock`` is judged, with an empty ``build/``. It rebuilt release 1.0 and the ECO, and both layouts
+are byte for byte those of the working tree (DEF, GDS, netlist and SPEF of each, by checksum); the ECO's
+LEF is 1.0's.
 
 The two whole sign-offs were started together with 7 jobs each. Ten minutes in, the pair reached 48 GB
 and the machine's memory killed the release's run after its ``equiv`` check; it printed no verdict, and
