@@ -10,6 +10,7 @@ include flow/route.mk
 include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
+include tools/mutant_proof.mk
 
 .PHONY: help lint bench bench-bad mutants early ci signoff check-flow-place check-flow-route check-flow-bad
 

@@ -95,6 +95,12 @@ function_result function $function_pid
 function_result eco_function $eco_function_pid
 
 
+# SURVIVING MUTANT
+# The mutant that sign-off's mutants check leaves alive, proved equivalent at the receive store's ports,
+# and a visible mutant of the same line that the proof must find.
+step mutant-proof make mutant-proof
+step mutant-proof-bad make mutant-proof-bad
+
 # PROJECT CHECKS
 step checks make checks CHECK_DB=build/flow/final.odb CLOCK_DB=build/flow/final.odb \
     CHECK_NETLIST=build/flow/final.v CLOCK_SPEF=build/flow/final.spef LATENCY_LOGS=build/signoff/ci_function/bench
