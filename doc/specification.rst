@@ -582,12 +582,12 @@ the reset bypass cell, 100% of lines, 99.6% of branches and the same mutants). T
 ``store_accept`` at 1 in the store's head update. It changes ``head`` only while no slot is full, when
 nothing reads it, and the next frame that arrives in the empty store sets ``head`` in both designs
 alike. ``make mutant-proof`` proves the mutant equivalent to the store's RTL at the store's own ports,
-and so at the RTL's ports, where the store starts from its reset: the equivalence checker compares the RTL's reference netlist with the mutant's
-synthesized netlist, registers free, over every input sequence that starts with one clock of reset, and
-its proof checker accepted the certificate (run r22). ``make mutant-proof-bad`` runs the same proof on a
-mutant of the same line that the fabric port shows (a frame arriving in an empty store takes the other
-buffer as its head), and it ends not equivalent. No test can tell the survivor from the design, so the
-mutants check's figure stays at 29 of 30.
+and so at the RTL's ports, where the store starts from its reset: the equivalence checker compares the
+RTL's reference netlist with the mutant's synthesized netlist, registers free, over every input sequence
+that starts with one clock of reset, and its proof checker accepted the certificate (run r22). ``make
+mutant-proof-bad`` runs the same proof on a mutant of the same line that the fabric port shows (a frame
+arriving in an empty store takes the other buffer as its head), and it ends not equivalent. No test can
+tell the survivor from the design, so the mutants check's figure stays at 29 of 30.
 
 A patch that leaves the NAK bit set in every trailer makes the bench fail (``make bench-bad``).
 
