@@ -41,4 +41,4 @@ built (DEF, GDS, netlist and SPEF of each, by SHA-256; the first 16 hex digits a
    PASS flow-router-drc: 0 markers
    PASS flow-router-drc: 0 markers
 
-The mutant proof (run r22) was added to CI after this run; it adds about 35 s.
+The mutant proof (run r22) was added to CI after this run; run r23 runs it.
