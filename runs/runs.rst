@@ -190,6 +190,43 @@ rows marked sign-off, which come from ``signoff run``.
      - 
      - 0
      - ECO SIGNOFF PASS, 30 passed; release's run killed by memory, run again: SIGNOFF PASS, 29 passed; project checks and read-back pass on both
+   * - r20
+     - release 1.1: ``make signoff`` on a clean clone of 69fa362 (3 h 32 min), both sign-offs in turn
+     - GDS, views, both layouts
+     - +40.3 (1.0), +37.8 (ECO)
+     - 0
+     - +6.4 (FF)
+     - 
+     - 0
+     - SIGNOFF PASS for both (29 and 30 passed); project checks and read-back pass on both
+   * - r21
+     - CI on a clean clone of 69fa362 (``.ci/run``, 33 minutes)
+     - GDS, both layouts
+     - +35.3 (ECO)
+     - 0
+     - +6.4 (FF)
+     - 
+     - 0
+     - 21 passed, 0 failed; both layouts identical to r20's
+   * - r22
+     - proof of the surviving mutant at the receive store's ports
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - equivalent; a visible mutant of the same line is found
+   * - r23
+     - CI on a clean clone of 1bd1209 with the mutant proof (33 minutes)
+     - GDS, both layouts
+     - +35.3 (ECO)
+     - 0
+     - +6.4 (FF)
+     - 
+     - 0
+     - 23 passed, 0 failed; both layouts identical to r20's
+
 Run r05 is sign-off's function checks, ``--only lock,design,bench,mutants,coverage``. The picture
 ``layout.png`` (routed, r12) is drawn by ``flow/picture_readme.py`` and ``placed.png`` (r03) is the
 flow's placed picture, both copied by ``make run-pictures``.
