@@ -9,14 +9,12 @@ include flow/flow.mk
 include flow/route.mk
 include model/model.mk
 include scripts/checks.mk
-include eco/eco.mk
 include tools/mutant_proof.mk
 
 .PHONY: help lint bench bench-bad mutants early ci signoff check-flow-place check-flow-route check-flow-bad
 
 help:
 	@echo "targets: lint bench mutants synth place early check-floorplan model ci signoff"
-	@echo "ECO targets: eco-src eco-synth eco-bench eco-mutants eco-layout equiv-eco eco-views eco-readback eco-checks signoff-eco"
 
 # RTL AND BENCH
 lint:
@@ -36,31 +34,27 @@ early: $(PLACED_DEF)
 ci:
 	bash scripts/ci.sh
 
-# A whole sign-off of the release and of its ECO, both rebuilt from the sources first, then the project's
-# own checks and the read-back of the hand-off views on each layout. Every step runs, and each one that
-# fails is listed in build/signoff/failed_steps and fails the target at the end. The steps stand on
-# lines of their own, because make -n still runs a line that calls make, and any sign-off run on it.
+# A whole sign-off of the layout rebuilt from the sources, then the project's own checks and the
+# read-back of the hand-off views. Every step runs, and each one that fails is listed in
+# build/signoff/failed_steps and fails the target at the end. The steps stand on lines of their own,
+# because make -n still runs a line that calls make, and any sign-off run on it.
 FINAL_CHECKS = CHECK_DB=$(FLOW_DIR)/final.odb CLOCK_DB=$(FLOW_DIR)/final.odb CHECK_NETLIST=$(FLOW_DIR)/final.v \
 	CLOCK_SPEF=$(FLOW_DIR)/final.spef LATENCY_LOGS=build/signoff/full/bench
 FAILED_STEPS = build/signoff/failed_steps
 
-# The two whole sign-offs run one after the other, with SIGNOFF_JOBS each. Started together with 7 jobs
-# each they reached 48 GB in their first 10 minutes and the machine's memory killed one (run r19);
-# with the second started 40 minutes after the first the pair still peaked at 43 GB of the machine's 47.
-# One run needs about 23 GB. The release's own checks and read-back run beside the ECO's sign-off.
+# One whole sign-off needs about 23 GB, so the project's checks and the read-back run beside it. The
+# latency check reads the bench logs of this sign-off, so it runs last.
 SIGNOFF_JOBS = 8
+CHECKS_BESIDE = $(filter-out check-latency,$(CHECKS))
 
-signoff: $(FINAL_GDS) views eco-src eco-synth eco-views
+signoff: $(FINAL_GDS) views
 	@mkdir -p build/signoff && rm -f $(FAILED_STEPS)
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full > build/signoff/full.log 2>&1 \
-		|| echo signoff-release >> $(FAILED_STEPS); cat build/signoff/full.log
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_DIR) > build/signoff/eco.log 2>&1 & eco=$$!; \
-		$(MAKE) -k checks $(FINAL_CHECKS) > build/signoff/checks.log 2>&1 || echo checks >> $(FAILED_STEPS); \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full > build/signoff/full.log 2>&1 & release=$$!; \
+		$(MAKE) -k $(CHECKS_BESIDE) $(FINAL_CHECKS) > build/signoff/checks.log 2>&1 || echo checks >> $(FAILED_STEPS); \
 		$(MAKE) readback > build/signoff/readback.log 2>&1 || echo readback >> $(FAILED_STEPS); \
-		wait $$eco || echo signoff-eco >> $(FAILED_STEPS); \
-		cat build/signoff/checks.log build/signoff/readback.log build/signoff/eco.log
-	$(MAKE) eco-checks || echo eco-checks >> $(FAILED_STEPS)
-	$(MAKE) eco-readback || echo eco-readback >> $(FAILED_STEPS)
+		wait $$release || echo signoff >> $(FAILED_STEPS); \
+		cat build/signoff/checks.log build/signoff/readback.log build/signoff/full.log
+	$(MAKE) check-latency $(FINAL_CHECKS) || echo check-latency >> $(FAILED_STEPS)
 	@test ! -s $(FAILED_STEPS) || { echo "failed steps: $$(cat $(FAILED_STEPS))"; exit 1; }
 
 # FLOW GATES

@@ -55,7 +55,8 @@ endef
 .PHONY: checks checks-bad check-reset check-reset-netlist check-reset-bad check-scan check-scan-bad \
 	check-clock-tree check-clock-tree-bad check-cells check-cells-bad check-latency check-latency-bad
 
-checks: check-reset check-reset-netlist check-scan check-clock-tree check-cells check-latency
+CHECKS = check-reset check-reset-netlist check-scan check-clock-tree check-cells check-latency
+checks: $(CHECKS)
 checks-bad: check-reset-bad check-scan-bad check-clock-tree-bad check-cells-bad check-latency-bad
 
 # RESET

@@ -29,13 +29,6 @@ signoff run signoff/sorella_llr.toml -j 6 --only lock,design,bench,coverage,muta
     > "$log_dir/function.log" 2>&1 &
 function_pid=$!
 
-# ECO FUNCTION
-# The ECO's bench runs on the patched copy of the sources.
-step eco-src make eco-src
-signoff run signoff/sorella_llr_eco.toml -j 2 --only lock,design,bench --out build/signoff/ci_eco_function \
-    > "$log_dir/eco_function.log" 2>&1 &
-eco_function_pid=$!
-
 # FLOW AT FULL SIZE
 step synth make synth
 step equiv-fault make equiv-fault
@@ -68,12 +61,6 @@ step check-flow-route make check-flow-route
 step equiv-routed make equiv-placed PLACED_NETLIST=build/flow/final.v
 step readback make readback-bad
 
-# ECO LAYOUT
-step eco-synth make eco-synth
-step eco-layout make eco-layout
-step check-flow-eco make check-flow-eco
-step equiv-eco make equiv-eco
-
 # FUNCTION RESULTS
 # $1 is the name of the run and its log, $2 its process.
 function_result() {
@@ -92,7 +79,6 @@ function_result() {
 }
 
 function_result function $function_pid
-function_result eco_function $eco_function_pid
 
 
 # SURVIVING MUTANT
