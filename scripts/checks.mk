@@ -183,7 +183,8 @@ HOLD_DB ?= $(ODB)
 hold-classes:
 	@test -f $(HOLD_DB) || { echo "FAIL hold-classes: no database $(HOLD_DB)"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/hold_classes
-	( export HOLD_DB=$(HOLD_DB) HOLD_PREFIX=$(HOLD_PREFIX) THREADS=$(CHECK_THREADS); \
+	( export HOLD_DB=$(HOLD_DB) HOLD_PREFIX=$(HOLD_PREFIX) HOLD_TABLE=$(CHECKS_DIR)/hold_classes/$(notdir $(basename $(HOLD_DB))).tsv \
+		THREADS=$(CHECK_THREADS); \
 		$(PNR) scripts/hold_classes.tcl > $(CHECKS_DIR)/hold_classes/$(notdir $(basename $(HOLD_DB))).log 2>&1; \
 		status=$$?; sed -n '/^hold buffers of/,$$p' $(CHECKS_DIR)/hold_classes/$(notdir $(basename $(HOLD_DB))).log; \
 		test $$status -eq 0 || { tail -5 $(CHECKS_DIR)/hold_classes/$(notdir $(basename $(HOLD_DB))).log; exit 1; } )
@@ -205,3 +206,40 @@ sram-offsets:
 			|| { tail -5 $(CHECKS_DIR)/sram_offsets/$$corner.log; exit 1; }; \
 		grep -v '^\[INFO\|^read \|^wrote ' $(CHECKS_DIR)/sram_offsets/$$corner.log; \
 	done
+
+# PORT REGISTERS
+# A report with no limit: for each interface, the registers on its port paths, their clock latency
+# against the mean, the hold and setup slack of their port paths and the worst hold slack of the paths
+# that they launch, one corner a session. PORTS_UNBUFFERED=1 takes the hold buffers out first, so that
+# each slack is the delay that the path needs without them.
+PORTS_DB ?= $(FLOW_DIR)/final.odb
+PORTS_SPEF ?= $(FLOW_DIR)/final.spef
+PORTS_UNBUFFERED ?= 0
+PORTS_DIR ?= $(CHECKS_DIR)/port_registers/$(notdir $(basename $(PORTS_DB)))
+
+.PHONY: port-registers
+port-registers:
+	@test -f $(PORTS_DB) || { echo "FAIL port-registers: no database $(PORTS_DB)"; exit 1; }
+	@mkdir -p $(PORTS_DIR)
+	for corner in SS FF; do \
+		REPORT_CORNER=$$corner REPORT_DB=$(PORTS_DB) REPORT_SPEF=$(PORTS_SPEF) REPORT_UNBUFFERED=$(PORTS_UNBUFFERED) \
+			REPORT_TABLE=$(PORTS_DIR)/$$corner.tsv THREADS=$(CHECK_THREADS) \
+			$(PNR) scripts/port_registers.tcl > $(PORTS_DIR)/$$corner.log 2>&1 \
+			|| { tail -5 $(PORTS_DIR)/$$corner.log; exit 1; }; \
+		grep -v '^\[INFO\|^\[WARNING\|^read \|^wrote \|^FIGURE\|^generated' $(PORTS_DIR)/$$corner.log; \
+	done
+
+# ESTIMATES AGAINST EXTRACTION
+# A report with no limit: a routed database's global-route estimate against its extracted SPEF, net by
+# net and by layer, with the clock arrivals and the worst hold endpoints on both.
+COMPARE_DB ?= $(FLOW_DIR)/12_route.odb
+COMPARE_SPEF ?= $(FLOW_DIR)/12_route.spef
+COMPARE_DIR ?= $(CHECKS_DIR)/parasitics_compare
+
+.PHONY: parasitics-compare
+parasitics-compare:
+	@mkdir -p $(COMPARE_DIR)
+	COMPARE_DB=$(COMPARE_DB) COMPARE_SPEF=$(COMPARE_SPEF) COMPARE_DIR=$(COMPARE_DIR) THREADS=$(CHECK_THREADS) \
+		$(PNR) scripts/parasitics_compare.tcl > $(COMPARE_DIR)/compare.log 2>&1 \
+		|| { tail -5 $(COMPARE_DIR)/compare.log; exit 1; }
+	grep -v '^\[INFO\|^\[WARNING\|^read \|^wrote \|^generated' $(COMPARE_DIR)/compare.log | tail -60

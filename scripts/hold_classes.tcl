@@ -135,6 +135,7 @@ foreach class [concat $order unresolved] {
     dict set area $class 0.0
 }
 set mixed 0
+set members {}
 set hold_total 0
 set hold_area 0.0
 set cell_area 0.0
@@ -164,6 +165,7 @@ foreach inst [$block getInsts] {
         }
     }
     dict incr count $class
+    lappend members [list [$inst getName] $class]
     dict set area $class [expr {[dict get $area $class] + [area_of $inst]}]
 }
 
@@ -181,5 +183,15 @@ puts [format "%-12s %-36s %8d %10.1f %8.1f %8.2f" total "" $hold_total $hold_are
 puts "$mixed buffers delay sinks of more than one class and count in the first class listed"
 foreach class [concat $order unresolved] {
     puts "FIGURE hold_class_$class [dict get $count $class]"
+}
+
+# With HOLD_TABLE set, each buffer and its class, for the power by class.
+if {[from_environment HOLD_TABLE ""] ne ""} {
+    set handle [open $::env(HOLD_TABLE) w]
+    puts $handle "instance\tclass"
+    foreach member $members {
+        puts $handle [join $member \t]
+    }
+    close $handle
 }
 exit [expr {[dict get $count unresolved] > 0}]
