@@ -46,6 +46,8 @@ $(eval $(call flow_stage,7_stitch,6_global))
 $(eval $(call flow_stage,8_place,7_stitch))
 $(eval $(call flow_stage,9_groute,8_place))
 
+$(FLOW_DIR)/2_pins.odb: flow/pins.tsv
+
 $(PLACED_DEF): $(FLOW_DIR)/8_place.sum
 
 # PICTURE

@@ -81,6 +81,8 @@ set port_register_depth 2
 set port_region_density 0.45
 
 # PINS
+# Pins of release 1.1, which later releases keep so that the block drops into the chip in place.
+set pin_table [from_environment FLOW_PIN_TABLE flow/pins.tsv]
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 # Each trace bit enters and leaves at the same x, centred on this fraction of the die width.
@@ -169,6 +171,21 @@ foreach lib $slow_libs {
     lappend typical_libs [string map {_SS_ _TT_} $lib]
 }
 set extraction_rules $platform_dir/rcx_patterns.rules
+# Layer resistance in kohm per um and capacitance in fF per um for estimates, in place of the
+# platform's. Its resistances stand 5% (M5) to 48% (M2) above what extraction gives for the drawn
+# wires, so estimates on global routes saw long wires slower than routed and passed hold paths that
+# failed after extraction. The resistances are least squares fits of each net's extracted resistance
+# to its drawn length on each layer, over the 98,000 nets of run r24's detailed route (run r26). The
+# capacitances are the platform's, since the estimate's total over all signal nets came within 0.1%
+# of the extraction's.
+set layer_rc {
+    M2 {0.03128 0.184542}
+    M3 {0.03255 0.153955}
+    M4 {0.01727 0.189434}
+    M5 {0.01835 0.171593}
+    M6 {0.01084 0.176146}
+    M7 {0.01140 0.147030}
+}
 set shift_sdc constraints/shift.sdc
 
 # CLOCK TREE
@@ -215,13 +232,19 @@ set hold_buffer_pattern hold*
 # GLOBAL ROUTE
 # Share of each signal layer's tracks that the global router leaves to detailed routing.
 set groute_adjustment 0.20
-# Repair on global routes aims at these margins, ahead of what detailed routing takes.
+# Repair on global routes aims at these margins, ahead of what detailed routing takes. Once any scene
+# misses the routed stage's hold margin, its repair lifts every end to about 7 ps on extracted wires
+# (6.94 and 6.97 ps in two reruns of run r26). With 3 ps here the worst ends stood near 6.6 ps and cost
+# 315 to 448 buffers there. Ends within 10 ps of hold on global routes moved by -0.8 to +1.0 ps on
+# extraction, so 8 ps keeps them above that level.
 set groute_setup_margin 15
-set groute_hold_margin 3
+set groute_hold_margin 8
 
 # DETAILED ROUTE
-# Signals stay on M1 to M7, and M8 and M9 carry only the supply mesh.
-set route_bottom_layer M1
+# Signal wires run on M2 to M7, and M8 and M9 carry only the supply mesh. The router reaches M1 pins
+# through vias only: its short M1 jogs between two access points of one pin broke the kit's rule that a
+# V0 is exactly as wide as the M1 across it, twice in run r25.
+set route_bottom_layer M2
 set route_top_layer M7
 
 # FINISH

@@ -30,6 +30,9 @@ proc open_scenes {name} {
 
 proc use_layout_settings {} {
     source $::rc_script
+    dict for {layer values} $::layer_rc {
+        set_layer_rc -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+    }
     set_wire_rc -clock -layer $::clock_wire_layer
     set_dont_use $::dont_use_cells
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
