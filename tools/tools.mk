@@ -5,6 +5,9 @@ TOOL_THREADS ?= 4
 SYNTH = gatesyn
 PNR = laypnr -no_init -no_splash -threads $(TOOL_THREADS) -exit
 SIM = poppy sim
+# The clock-tree stage takes its tree builder from this hook, which builds the port registers' pin
+# latencies as skew.
+export CTS_HOOK = tools/cts_hook.tcl
 EQUIV = eqcheck
 
 # LIBRARIES
