@@ -45,11 +45,13 @@ FAILED_STEPS = build/signoff/failed_steps
 # One whole sign-off needs about 23 GB, so the project's checks and the read-back run beside it. The
 # latency check reads the bench logs of this sign-off, so it runs last.
 SIGNOFF_JOBS = 8
+# A release run that records its figures passes SIGNOFF_FLAGS=--record.
+SIGNOFF_FLAGS ?=
 CHECKS_BESIDE = $(filter-out check-latency,$(CHECKS))
 
 signoff: $(FINAL_GDS) views
 	@mkdir -p build/signoff && rm -f $(FAILED_STEPS)
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full > build/signoff/full.log 2>&1 & release=$$!; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff/full.log 2>&1 & release=$$!; \
 		$(MAKE) -k $(CHECKS_BESIDE) $(FINAL_CHECKS) > build/signoff/checks.log 2>&1 || echo checks >> $(FAILED_STEPS); \
 		$(MAKE) readback > build/signoff/readback.log 2>&1 || echo readback >> $(FAILED_STEPS); \
 		wait $$release || echo signoff >> $(FAILED_STEPS); \

@@ -35,34 +35,83 @@ buffer_ports -outputs
 detailed_placement
 
 # EARLY SINKS
-# Pins that the skew schedule runs early are taken off the clock before the tree is built, and hung
-# on the finished tree afterwards. The tree builder would otherwise balance them with the registers.
+# SRAM clock pins that the skew schedule runs early are taken off the clock before the tree is built,
+# and hung on the finished tree through taps of their own. The tree builder would otherwise balance them
+# with the registers.
 set early {}
-set schedule [scheduled_pins]
+set schedule [scheduled_entries]
 foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
     foreach iterm [$inst getITerms] {
         set pin $name/[[$iterm getMTerm] getName]
-        if {[dict exists $schedule $pin] && [dict get $schedule $pin] < 0} {
-            dict set early $pin [list $iterm [dict get $schedule $pin]]
+        if {[dict exists $schedule $pin] && [lindex [dict get $schedule $pin] 3] eq "registers"
+            && [lindex [dict get $schedule $pin] 0] < 0} {
+            dict set early $pin [list $iterm [lindex [dict get $schedule $pin] 0]]
             $iterm disconnect
         }
     }
 }
 set wanted 0
-dict for {pin offset} $schedule {
-    if {$offset < 0} {
+dict for {pin entry} $schedule {
+    if {[lindex $entry 3] eq "registers" && [lindex $entry 0] < 0} {
         incr wanted
     }
 }
 if {[dict size $early] != $wanted} {
-    error "found [dict size $early] of the $wanted early pins in the skew schedule"
+    error "found [dict size $early] of the $wanted early SRAM pins in the skew schedule"
 }
 
 # TREE
-# The root muxes stay single cells, so that clk_test reaches each tree through one mux.
+# The root muxes stay single cells, so that clk_test reaches each tree through one mux. The port
+# registers' offsets are asked of the tree builder as pin latencies, which it builds as skew. It builds
+# a group short of its latency at SS by a share that differs from group to group, so the stage builds
+# the tree again with each group's latency corrected by what the last tree missed.
+proc build_clock_tree {} {
+    clock_tree_synthesis -root_buf $::clock_root_buffer -buf_list $::clock_buffers -balance_levels
+}
+set hook [from_environment CTS_HOOK ""]
+if {$hook ne ""} {
+    source $hook
+}
 set_dont_touch [get_cells [dict values $root_muxes]]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -balance_levels
+set asked {}
+foreach {pattern offset_ss offset_ff tolerance reference} [concat {*}[read_skew_schedule]] {
+    if {$reference eq "mean"} {
+        dict set asked $pattern $offset_ss
+    }
+}
+for {set round 0} {$round < $cts_latency_rounds} {incr round} {
+    foreach mode {func shift} {
+        set_mode $mode
+        dict for {pattern latency} $asked {
+            set_clock_latency $latency [get_pins $pattern]
+        }
+    }
+    set_mode func
+    build_clock_tree
+    estimate_parasitics -placement
+    forget_clock_mean
+    set missed 0.0
+    foreach {pattern offset_ss offset_ff tolerance reference} [concat {*}[read_skew_schedule]] {
+        if {$reference ne "mean"} {
+            continue
+        }
+        set pins [get_pins $pattern]
+        set step [expr {max(1, [llength $pins] / $tap_samples)}]
+        set offsets {}
+        for {set index 0} {$index < [llength $pins]} {incr index $step} {
+            lappend offsets [expr {[pin_latency [lindex $pins $index]] - [clock_mean func_SS]}]
+        }
+        set built [mean_of $offsets]
+        puts [format "tree %d: %s asked %+.1f, built %+.1f for %+.1f at SS" $round $pattern \
+            [dict get $asked $pattern] $built $offset_ss]
+        set missed [expr {max($missed, abs($built - $offset_ss))}]
+        dict set asked $pattern [expr {[dict get $asked $pattern] + $offset_ss - $built}]
+    }
+    if {$missed <= $tap_aim * $cts_latency_tolerance} {
+        break
+    }
+}
 report_cts -out_file $build_dir/reports/10_cts.txt
 
 # Clock nets that the builder left without a buffer get one, since sign-off wants a tree on every clock.
@@ -144,9 +193,6 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
-foreach {pin entry} [scheduled_entries] {
-    puts [format "offset %s SS %+.1f for %+.1f, FF %+.1f for %+.1f, tolerance %.1f" $pin \
-        [offset_at $pin func_SS] [lindex $entry 0] [offset_at $pin func_FF] [lindex $entry 1] [lindex $entry 2]]
-}
+report_offsets
 report_stage 10_cts
 save_stage 10_cts

@@ -12,12 +12,13 @@ global_route -allow_congestion -verbose -congestion_iterations 100 \
     -congestion_report_file $build_dir/reports/11_congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
-# Changed nets are routed again incrementally.
+# Changed nets are routed again incrementally. Hold is not repaired here: on global routes the clock
+# tree's skew reads 52.7 ps where the routed tree has 35.0 ps, so repair here padded paths for skew
+# that routing did not give (run r28). The routed stage repairs hold on extracted wires.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_free
 repair_timing -setup -setup_margin $groute_setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $groute_hold_margin -skip_last_gasp
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/11_congestion_repaired.rpt
 check_placement

@@ -216,10 +216,17 @@ set tap_wire_cost 0.3
 # ps in the choice. A -65 ps tap hangs on a level-4 net, and the taps' load there slowed the registers
 # under one such net by 10.3 ps at SS after the tree stage, which took the skew from 30.9 to 41.2 ps.
 set tap_load_cost 0.3
+# Tuning measures a unit at this many of its sinks, spread over it, and so does the tree stage for
+# each schedule line of port registers.
+set tap_samples 8
 set tap_rounds 4
 set tap_aim 0.5
 set hold_margin 5
 set cts_setup_margin 15
+# Trees built again at most this often until every port register group stands within tap_aim of its
+# tolerance at SS.
+set cts_latency_rounds 3
+set cts_latency_tolerance 10.0
 # Input ports get a slow buffer, which pays part of the hold that their zero minimum delay asks for.
 set input_port_buffer BUFx2_ASAP7_75t_R
 # Design repair keeps this share of the slew and capacitance limits, in percent, for the difference
@@ -232,13 +239,8 @@ set hold_buffer_pattern hold*
 # GLOBAL ROUTE
 # Share of each signal layer's tracks that the global router leaves to detailed routing.
 set groute_adjustment 0.20
-# Repair on global routes aims at these margins, ahead of what detailed routing takes. Once any scene
-# misses the routed stage's hold margin, its repair lifts every end to about 7 ps on extracted wires
-# (6.94 and 6.97 ps in two reruns of run r26). With 3 ps here the worst ends stood near 6.6 ps and cost
-# 315 to 448 buffers there. Ends within 10 ps of hold on global routes moved by -0.8 to +1.0 ps on
-# extraction, so 8 ps keeps them above that level.
+# Setup repair on global routes aims at this margin, ahead of what detailed routing takes.
 set groute_setup_margin 15
-set groute_hold_margin 8
 
 # DETAILED ROUTE
 # Signal wires run on M2 to M7, and M8 and M9 carry only the supply mesh. The router reaches M1 pins

@@ -193,10 +193,11 @@ proc pick_tap {candidates x y wanted} {
     return $best
 }
 
-# OFFSETS AT THE SRAM
-# A scheduled pin's offset counts from the mean latency of the registers that its cell talks to: those
-# that launch into its inputs and those that capture its outputs. Hold into the SRAM and the read path
-# see that difference, not the distance to the middle of the whole tree.
+# OFFSETS
+# An SRAM's offset counts from the mean latency of the registers that its cell talks to: those that
+# launch into its inputs and those that capture its outputs. Hold into the SRAM and the read path see
+# that difference, not the distance to the middle of the whole tree. A port register's offset counts
+# from the mean latency of its clock's registers, from which the port budgets count too.
 proc reference_pins {sink} {
     if {[info exists ::reference_cache($sink)]} {
         return $::reference_cache($sink)
@@ -223,13 +224,60 @@ proc reference_pins {sink} {
     return $found
 }
 
+# Mean latency of the rising-edge registers of clk_link in a scene, without macros and clock gates, as
+# the port budgets count it. Registers on one clock net differ by their wires only, so each net is
+# measured at one register and counts once for each. The figure is kept until forget_clock_mean.
+proc clock_mean {scene} {
+    if {[info exists ::clock_mean_cache($scene)]} {
+        return $::clock_mean_cache($scene)
+    }
+    set nets {}
+    foreach pin [all_registers -rise_clock clk_link -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+            continue
+        }
+        set net [get_full_name [get_nets -of_objects $pin]]
+        if {[dict exists $nets $net]} {
+            dict set nets $net [list [lindex [dict get $nets $net] 0] [expr {[lindex [dict get $nets $net] 1] + 1}]]
+        } else {
+            dict set nets $net [list $pin 1]
+        }
+    }
+    set total 0.0
+    set count 0
+    dict for {net entry} $nets {
+        lassign $entry pin registers
+        set total [expr {$total + $registers * [pin_latency $pin $scene]}]
+        incr count $registers
+    }
+    set ::clock_mean_cache($scene) [expr {$total / $count}]
+    return $::clock_mean_cache($scene)
+}
+
+proc forget_clock_mean {} {
+    array unset ::clock_mean_cache
+}
+
 proc offset_at {sink scene} {
+    set latency [pin_latency [get_pins $sink] $scene]
+    if {[lindex [dict get [scheduled_entries] $sink] 3] eq "mean"} {
+        return [expr {$latency - [clock_mean $scene]}]
+    }
     set total 0.0
     set references [reference_pins $sink]
     foreach pin $references {
         set total [expr {$total + [pin_latency [get_pins $pin] $scene]}]
     }
-    return [expr {[pin_latency [get_pins $sink] $scene] - $total / [llength $references]}]
+    return [expr {$latency - $total / [llength $references]}]
+}
+
+proc mean_of {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc mean_latency {sinks scene} {
+    return [mean_of [lmap sink $sinks {pin_latency [get_pins $sink] $scene}]]
 }
 
 # TAP TUNING
@@ -378,8 +426,9 @@ proc move_taps {tolerance} {
 }
 
 # SKEW SCHEDULE
-# Each line names sink pins, the offset in ps from the registers' latency at SS and at FF, the
-# tolerance in ps at both corners, the path and the reason.
+# Each line names sink pins, the offset in ps at SS and at FF, the tolerance in ps at both corners,
+# what the offset counts from (registers for the registers that the sink's cell talks to, mean for the
+# mean latency of its clock's registers), the path and the reason.
 proc read_skew_schedule {} {
     set entries {}
     set handle [open $::skew_schedule]
@@ -388,7 +437,7 @@ proc read_skew_schedule {} {
             continue
         }
         set fields [split $line \t]
-        if {[llength $fields] != 6} {
+        if {[llength $fields] != 7 || [lindex $fields 4] ni {registers mean}} {
             error "not a skew schedule line: $line"
         }
         foreach value [lrange $fields 1 3] {
@@ -396,7 +445,7 @@ proc read_skew_schedule {} {
                 error "not a skew schedule line: $line"
             }
         }
-        lappend entries [lrange $fields 0 3]
+        lappend entries [lrange $fields 0 4]
     }
     close $handle
     return $entries
@@ -411,20 +460,44 @@ proc scheduled_pins {} {
     return $found
 }
 
-# Pins with their offsets at SS and FF and their tolerance.
+# Pins with their offsets at SS and FF, their tolerance, what the offset counts from and the line's
+# pattern. The table is read once a session.
 proc scheduled_entries {} {
+    if {[info exists ::scheduled_cache]} {
+        return $::scheduled_cache
+    }
     set found {}
     foreach entry [read_skew_schedule] {
-        lassign $entry pattern offset_ss offset_ff tolerance
+        lassign $entry pattern offset_ss offset_ff tolerance reference
         set pins [get_pins -quiet $pattern]
         if {[llength $pins] == 0} {
             error "the skew schedule's $pattern matches no pin"
         }
         foreach pin $pins {
-            dict set found [get_full_name $pin] [list $offset_ss $offset_ff $tolerance]
+            dict set found [get_full_name $pin] [list $offset_ss $offset_ff $tolerance $reference $pattern]
         }
     }
+    set ::scheduled_cache $found
     return $found
+}
+
+# Each schedule line's pins against their offsets at SS and FF, as the tuning counts them.
+proc report_offsets {} {
+    forget_clock_mean
+    set rows {}
+    dict for {pin entry} [scheduled_entries] {
+        lassign $entry offset_ss offset_ff tolerance reference pattern
+        foreach scene {func_SS func_FF} wanted [list $offset_ss $offset_ff] {
+            dict lappend rows [list $pattern $scene $wanted $tolerance] [expr {[offset_at $pin $scene] - $wanted}]
+        }
+    }
+    dict for {key errors} $rows {
+        lassign $key pattern scene wanted tolerance
+        set worst [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]]
+        puts [format "offset %s %s %d pins for %+.1f, error %+.1f to %+.1f ps, tolerance %.1f%s" $pattern $scene \
+            [llength $errors] $wanted [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors] $tolerance \
+            [expr {$worst > $tolerance ? ", missed" : ""}]]
+    }
 }
 
 # REPORTS
@@ -473,11 +546,16 @@ proc report_stage {name} {
         puts $summary [format "clock_%s_sinks %d tree_buffers %d" $clock [llength $latencies] $buffers]
         puts $summary [format "clock_%s_insertion_ps %.1f" $clock [tcl::mathfunc::max {*}[dict values $all]]]
         puts $summary [format "clock_%s_skew_ps %.1f" $clock [expr {$nominal_high - $nominal_low}]]
-        dict for {pin offset} $scheduled {
+        set spread {}
+        dict for {pin entry} [scheduled_entries] {
             if {[dict exists $all $pin]} {
-                puts $summary [format "clock_%s_offset %s %.1f for %.1f" $clock $pin \
-                    [expr {[dict get $all $pin] - $middle}] $offset]
+                dict lappend spread [list [lindex $entry 4] [lindex $entry 0]] [expr {[dict get $all $pin] - $middle}]
             }
+        }
+        dict for {key values} $spread {
+            lassign $key pattern offset
+            puts $summary [format "clock_%s_offset %s %d pins %.1f to %.1f from the middle for %.1f" $clock $pattern \
+                [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $offset]
         }
     }
 

@@ -25,8 +25,8 @@ set clocks {clk_link clk_ahb}
 
 # SKEW SCHEDULE
 # Tab-separated lines: sink pins (a pattern of instance/pin), offset in ps at SS and at FF, tolerance
-# in ps, path and reason. Lines that begin with # and a header line that begins with "pins" are
-# skipped. Every other line must be whole.
+# in ps, what the offset counts from (registers or mean), path and reason. Lines that begin with # and
+# a header line that begins with "pins" are skipped. Every other line must be whole.
 set schedule_path $::env(CHECK_SCHEDULE)
 if {![file exists $schedule_path]} {
     fail_now schedule "no skew schedule at $schedule_path"
@@ -40,14 +40,14 @@ while {[gets $handle line] >= 0} {
         continue
     }
     set fields [split $line \t]
-    set whole [expr {[llength $fields] == 6}]
+    set whole [expr {[llength $fields] == 7 && [lindex $fields 4] in {registers mean}}]
     foreach value [lrange $fields 1 3] {
         if {![string is double -strict $value]} {
             set whole 0
         }
     }
-    if {!$whole || [lindex $fields 3] <= 0 || [string trim [lindex $fields 4]] eq "" || [string trim [lindex $fields 5]] eq ""} {
-        fail_now schedule "line $line_number of $schedule_path is not pins, SS and FF offsets, tolerance, path and reason: $line"
+    if {!$whole || [lindex $fields 3] <= 0 || [string trim [lindex $fields 5]] eq "" || [string trim [lindex $fields 6]] eq ""} {
+        fail_now schedule "line $line_number of $schedule_path is not pins, SS and FF offsets, tolerance, reference, path and reason: $line"
     }
     lappend schedule $fields
 }
@@ -179,7 +179,7 @@ proc reference_latency {pin} {
 
 set scheduled {}
 foreach entry $schedule {
-    lassign $entry pattern offset_ss offset_ff tolerance path reason
+    lassign $entry pattern offset_ss offset_ff tolerance reference path reason
     set pins [get_pins -quiet $pattern]
     set wanted [expr {$corner eq "SS" ? $offset_ss : $offset_ff}]
     if {$corner eq "SS"} {
@@ -190,7 +190,8 @@ foreach entry $schedule {
                 $pattern $offset_ss $offset_ff $tolerance $offset_limit $path $reason]
     }
     foreach pin $pins {
-        dict set scheduled [get_full_name $pin] [list $wanted $tolerance]
+        dict set scheduled [get_full_name $pin] [list $wanted $tolerance $reference]
+        dict set entry_of [get_full_name $pin] $pattern
     }
 }
 
@@ -209,6 +210,16 @@ foreach clock $clocks {
     if {[dict size $latency] == 0} {
         fail_now latency_$clock "no sinks found"
     }
+
+    # The port budgets' mean: rising-edge registers without macros and clock gates.
+    set mean_sinks {}
+    dict for {pin value} $latency {
+        set cell [get_cells -of_objects [get_pins $pin]]
+        if {![get_property $cell is_macro] && ![string match ICG* [get_property $cell ref_name]]} {
+            lappend mean_sinks $value
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$mean_sinks] / double([llength $mean_sinks])}]
 
     # Nominal sinks give the skew, and its midpoint is the nominal latency.
     set nominal {}
@@ -232,9 +243,10 @@ foreach clock $clocks {
     }
 
     # A scheduled sink stands within its tolerance of its offset at this corner, counted from its own
-    # registers, and within the offset limit counted both from its own registers and from the tree's
-    # middle, since the specification's nominal latency can be read either way.
+    # registers or from the mean as its line says, and within the offset limit counted both that way and
+    # from the tree's middle, since the specification's nominal latency can be read either way.
     set missed {}
+    set spread {}
     set count 0
     set worst 0.0
     dict for {pin value} $latency {
@@ -242,19 +254,35 @@ foreach clock $clocks {
             continue
         }
         incr count
-        lassign [dict get $scheduled $pin] offset tolerance
-        lassign [reference_latency [get_pins $pin]] reference registers
+        lassign [dict get $scheduled $pin] offset tolerance reference_kind
+        if {$reference_kind eq "mean"} {
+            set reference $mean
+            set registers [llength $mean_sinks]
+        } else {
+            lassign [reference_latency [get_pins $pin]] reference registers
+        }
         set measured [expr {$value - $reference}]
         set from_middle [expr {$value - $middle}]
         set error [expr {$measured - $offset}]
         set worst [expr {max($worst, abs($error))}]
         set ok [expr {abs($error) <= $tolerance && abs($measured) <= $offset_limit \
             && abs($from_middle) <= $offset_limit}]
-        puts [format "offset %s %s %+.1f ps for %+.0f, tolerance %.0f, against %d registers at %.1f; %+.1f from the tree middle%s" \
-            $corner $pin $measured $offset $tolerance $registers $reference $from_middle [expr {$ok ? "" : ", missed"}]]
+        # Port registers are many, so they are listed one line a schedule line unless one misses.
+        if {$reference_kind ne "mean" || !$ok} {
+            puts [format "offset %s %s %+.1f ps for %+.0f, tolerance %.0f, against %d registers at %.1f; %+.1f from the tree middle%s" \
+                $corner $pin $measured $offset $tolerance $registers $reference $from_middle [expr {$ok ? "" : ", missed"}]]
+        }
+        dict lappend spread [dict get $entry_of $pin] [list $measured $from_middle]
         if {!$ok} {
             lappend missed [format "%s %+.1f for %+.0f" $pin $measured $offset]
         }
+    }
+    dict for {pattern values} $spread {
+        set measured [lmap value $values {lindex $value 0}]
+        set from_middle [lmap value $values {lindex $value 1}]
+        puts [format "offset %s %s %d pins %+.1f to %+.1f ps; %+.1f to %+.1f from the tree middle" $corner $pattern \
+            [llength $values] [tcl::mathfunc::min {*}$measured] [tcl::mathfunc::max {*}$measured] \
+            [tcl::mathfunc::min {*}$from_middle] [tcl::mathfunc::max {*}$from_middle]]
     }
     result offsets_${clock}_$corner [expr {[llength $missed] == 0}] \
         [string trim [format "%d scheduled sinks at %s, largest error %.1f ps %s" $count $corner $worst [lrange $missed 0 2]]]

@@ -116,7 +116,7 @@ check-scan-bad: $(SCAN_NETLIST) $(CHECK_CELLS)
 # passes.
 define database_check
 	( export $(3) THREADS=$(CHECK_THREADS); $(PNR) $(1) > $(2) 2>&1; status=$$?; \
-		grep -E "^(PASS|FAIL|FIGURE|offset|[0-9]+ failed)" $(2) || tail -20 $(2); \
+		grep -E "^(PASS|FAIL|GOAL|FIGURE|offset|[0-9]+ failed)" $(2) || tail -20 $(2); \
 		test $$status -eq 0 && grep -qx "0 failed" $(2) )
 endef
 
