@@ -112,3 +112,93 @@ as well. Test names are testbench runs (``+test=NAME``) unless the row says othe
        logic behind them is reset one cycle later.
      - ``reset_link`` (outputs change only at clock edges); structure of the reset synchronizers in the
        crossings check
+
+Release 1.2 clocking
+--------------------
+
+Release 1.2 meets port-path hold with early clocks on the port registers instead of hold buffers. The
+plan (the specification's port-path hold section and the skew schedule) was reviewed the same way
+before the first full run. Rows C1 to C10 are its findings, with the fix taken and the run or check
+that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Trace stage-to-stage link at FF: first stage at -34, second at -19, so the link loses 15 ps, and
+       its worst path (6 ps of hold slack at nominal clocks) is left at -9 ps; at opposite ends of the
+       two tolerances it loses 39 ps.
+     - medium
+     - The plan no longer claims that the link keeps its slack. Hold repair meets what is left, and the
+       run record counts the buffers on the link.
+     - hold at FF in both modes in the whole sign-off; trace class in the hold buffer table of the run
+       record
+   * - C2
+     - ``trace_out`` hold at FF is 26 ps without the offset, so the second stage at the early end of its
+       tolerance (-31 ps) leaves it at -5 ps.
+     - medium
+     - As C1: hold repair meets what the tolerance leaves, and the plan states the nominal figure only.
+     - output hold at FF in the whole sign-off
+   * - C3
+     - The SRAM note said that the registers stood after the tree's middle; they stood 15.0 and 16.4 ps
+       before it. At the early end of the SRAM tolerance (-70 ps) the two pins would stand 85.0 and
+       86.4 ps before the middle.
+     - medium
+     - The sign is corrected in the specification, the schedule and the note. The clock-tree check holds
+       every scheduled pin to 80 ps from its reference and from the tree's middle, not only the nominal
+       offset.
+     - ``make check-clock-tree`` (SS and FF), its failing case ``check-clock-tree-bad``
+   * - C4
+     - The mean includes the early registers, so it moves by the sum of their offsets over the unscheduled
+       count (5.6 ps at SS and 3.8 ps at FF, not 5 and 3), and a launched path loses the offset plus
+       that move. The group count was 3,594, not 3,604.
+     - medium
+     - The offsets stay counted from the mean of all registers, from which the port budgets count too;
+       the tuning measures that mean live. The figures and the count are corrected.
+     - the clock-tree check measures each pin against the mean at SS and FF; hold in the whole sign-off
+   * - C5
+     - The 80 ps limit was shown only for the SRAM. The trace first stage at its early end stands about
+       70 ps before the unscheduled mean.
+     - medium
+     - Every scheduled pin is checked against 80 ps from its own reference and from the tree's middle.
+     - ``make check-clock-tree``
+   * - C6
+     - A chain whose last flop runs early drives ``scan_out`` early, and the output loses the offset of
+       hold in both modes.
+     - medium
+     - Hold repair meets it; the run record lists ``scan_out`` hold.
+     - output hold in the whole sign-off; ``make check-scan``
+   * - C7
+     - "Only the link out of an early cluster pays" does not hold where a cluster's flops lie in two
+       chains or neighbouring clusters stand at opposite ends of their tolerance.
+     - medium
+     - The claim is dropped. The chains are ordered along the leaves after the taps are placed, and the
+       scan-shift hold buffers are counted against the baseline.
+     - scan-shift class in the hold buffer table of the run record; shift-mode hold in the whole
+       sign-off
+   * - C8
+     - The unscheduled port registers lose the mean's move: up to 7.7 ps of input hold at SS, and a
+       register more than 22.3 ps after the old mean would break sign-off's rule of 30 ps from the mean.
+     - medium
+     - The port register report lists every unscheduled port register against the moved mean.
+     - ``make port-registers`` on the final layout; sign-off's clocks check
+   * - C9
+     - The derivation charged 10% of the latency for the derates where the mean is taken midway between
+       early and late arrival; the fabric setup after the offset is 84 ps, not over 100.
+     - low
+     - The text names the derates without a figure and states the setup after the offset.
+     - the specification's port-path hold section
+   * - C10
+     - The fabric offset covers all 1,920 entry registers though only 1,320 are short, and spends launched
+       slack (worst -4 ps at FF) on the rest.
+     - low
+     - Kept: the entries of one link lie mixed in the same clusters, so a tap cannot serve only the short
+       ones. Hold repair meets the launched paths that go short.
+     - functional class in the hold buffer table of the run record
+

@@ -43,7 +43,7 @@ in run r04, where a -50 ps schedule met only -22 to -31 ps at FF and the SRAM in
 buffers. Hold is short only at FF, so the FF value is the one that the SRAM needs; the SS value
 follows from the taps that give it, and stays within the 80 ps limit. A first layout at -65 ps (SS)
 put two pins 80.0 and 81.4 ps before the tree's middle, because their links' registers stood up to
-16 ps after it; -60 ps keeps the margin.
+16 ps before it; -60 ps keeps the margin.
 
 **Tolerance.** 10 ps at each corner: the FF to SS ratio spreads by about 5 ps across pins, a tap's
 delay moves in steps of a few ps, and routing moved the offsets by 3 ps or less from the tree stage in

@@ -105,8 +105,10 @@ two functional clocks.
   among sinks at nominal latency 60 ps or less.
 - Scheduled offsets stay within 80 ps of nominal and are listed in the skew schedule with the path and
   reason. The SRAM clock pins run early, because the fakeram inputs need 50 ps of hold at every corner
-  and the read data path gains the same time. Any other offset needs a failing path in a run record.
-  The skew schedule note gives each offset, its tolerance and what it costs its neighbours.
+  and the read data path gains the same time. From release 1.2 the registers that capture the PHY,
+  fabric and trace inputs run early as well, for the hold of their input paths, whose failing paths
+  run r24 lists (see Port-path hold). Any other offset needs a failing path in a run record. The skew
+  schedule note gives each offset, its tolerance and what it costs its neighbours.
 - An offset is built from the delay of the tree levels that the early pin skips, so it shrinks with
   the cells at FF (to 0.6 to 0.75 of its SS value in run r04). The schedule therefore states it at SS
   and at FF, and a tolerance for both: -60 ps at SS and -42 ps at FF, within 10 ps, counted from the
@@ -115,7 +117,7 @@ two functional clocks.
   to the routed layout (3 ps or less in r04); 10 ps short at FF costs less than one hold buffer an
   input. The 80 ps limit holds counted from the SRAM's registers and from the middle of the whole
   tree: a first layout at -65 ps put two pins 80.0 and 81.4 ps before the middle, because their
-  links' registers stood up to 16 ps after it.
+  links' registers stood up to 16 ps before it.
 - Clock gates (``llr_clock_gate``, an ICG with its test enable on ``scan_en``) gate each 64-bit slot of
   the receive store and each 64-bit group of the trace data stages. The trace valid bits stay on the free
   clock with their reset, so the trace bus resets cleanly and presents each word once.
@@ -283,6 +285,128 @@ are sent only when no data frame is ready, so under saturation every trailer car
 wire carries no control frames. The testbench's workload run measures the figure at the receive side
 with the 216-cycle round trip.
 
+Port-path hold
+~~~~~~~~~~~~~~
+
+Every input carries a minimum delay of 0 ps against the mean clock latency of its clock's registers,
+as the port budgets count it. A capturing register then needs hold delay for its own lateness against
+that mean, for the derates on its clock path, its hold time and the 8 ps uncertainty, less the input
+buffer and its wire. Releases 1.0 and 1.1 met this with hold buffers (3,941 on port paths and 1,822 on
+the trace bus in r12). From release 1.2 the registers that need most of it run early instead.
+
+The needs below come from the baseline layout's clock-tree stage with its hold buffers taken out
+(run r24, ``scripts/port_registers.tcl``, placement parasitics). "Launched" is the worst hold slack
+of the paths that the registers start, which an offset spends.
+
+.. list-table:: Input registers short of hold without buffers (ps, median / worst)
+   :header-rows: 1
+   :widths: 26 10 10 14 14 14 12
+
+   * - Registers
+     - Count
+     - Short
+     - Need at SS
+     - Need at FF
+     - Launched at FF
+     - Setup at SS
+   * - ``u_checker.rx_data``, ``rx_valid`` (PHY)
+     - 650
+     - 650
+     - 33 / 40
+     - 33 / 38
+     - 23 / 0
+     - 284
+   * - ``u_framer.entry_0`` to ``entry_2`` (fabric)
+     - 1,920
+     - 1,320
+     - none / 4
+     - 6 / 16
+     - 22 / -4
+     - 101
+   * - ``u_trace_pipe`` ``first_word`` (trace)
+     - 512
+     - 512
+     - 40 / 56
+     - 28 / 35
+     - 30 / 6
+     - 294
+   * - other ``clk_link`` inputs, barrier, AHB, scan
+     - 107
+     - 3
+     - 
+     - 
+     - 
+     - 
+
+No output register is short: the worst output hold at FF is 26 ps (``trace_out``). An offset of X on a
+group runs its registers X early. It removes up to X of the input need, spends X of input setup (the
+fabric entries keep 84 ps at SS after theirs, the others more than 200 ps), and takes X, plus the
+mean's move below, from the hold slack of each path that the group launches into a register at nominal
+latency. We choose X so that what stays on the inputs and
+what moves to the launched paths are smallest together at FF, where both are short, with SS covered.
+Like the SRAM's, an offset built from tree cells shrinks at FF, to about 0.68 of its SS value.
+
+.. list-table:: Offsets (ps, from the mean latency of ``clk_link``'s registers)
+   :header-rows: 1
+   :widths: 30 10 10 10 40
+
+   * - Registers
+     - SS
+     - FF
+     - Tolerance
+     - Hold need left at FF at the nominal offsets, before the mean moves (sum over the group, r24)
+   * - PHY ``rx_data``, ``rx_valid``
+     - -50
+     - -27
+     - 10
+     - 3,000 ps on the inputs and 3,700 ps on the launched paths (3,000 ps at SS), against 19,800 ps
+   * - fabric ``entry_0`` to ``entry_2``
+     - -25
+     - -12
+     - 18
+     - 210 ps on the inputs and 90 ps on the launched paths, against 10,500 ps
+   * - trace ``first_word``
+     - -50
+     - -33
+     - 18
+     - 40 ps on the inputs (310 ps at SS) and 5 ps on the link to the second stage, against 14,400 ps
+   * - trace ``second_word``
+     - -25
+     - -22
+     - 12
+     - the link from the first stage loses 11 ps at FF against its 30 ps median (6 ps worst), and
+       ``trace_out`` keeps 4 ps of hold at FF at the nominal offset
+
+The trace data registers sit behind the eight first-stage and eight second-stage clock gates, and the
+tree builds each gate's branch early. Running the second stage early as well takes about 11 ps at FF
+from the link between the stages instead of 33. The tolerances of the two stages can add, and the
+output hold at the early end of the second stage's is short, so hold repair meets what the two
+tolerances leave.
+
+The SRAM offsets are built by taps as before. The port register offsets are asked of the tree builder
+as pin latencies, which it builds as skew in the tree, so the early registers hang on ordinary tree
+branches and load no tree net with taps. Two attempts with taps came first (run r27): with one tap
+for each cluster of 16, then 64, registers, 74 to 219 taps hung on tree nets loaded them enough to
+push the nominal skew from 29 to 56 ps and beyond 60 ps after routing, and the tuning could not reach
+the offsets at both corners. The tree builder builds a group's latency at SS short by a share that
+differs from group to group (it built 43 of 50 ps for the PHY registers and 41 of 50 for the trace
+stage), so the stage builds the tree again with each group's latency corrected by what it missed, up
+to three times, until every group's mean stands within 5 ps of its SS offset. The FF value follows
+from the cells that build it, at about half the SS value for the PHY and fabric registers and two
+thirds for the trace stages, and the schedule states what the routed layout gives.
+
+The offsets move the mean. The scheduled registers are 3,594 of 21,770 on ``clk_link``, and the mean
+includes them, so at these offsets it settles 5.6 ps earlier at SS and 3.8 ps at FF (7.7 and 5.9 ps
+at the early ends of the tolerances). The other port registers of
+``clk_link`` count their budgets from the moved mean, so their input hold loses that much and their
+output setup too, while ``clk_ahb``'s mean does not move. A scan shift link from an early register into
+a nominal one loses the offset in shift mode, and so does a ``scan_out`` driven by an early last flop.
+The chains are ordered along the clock tree's leaves after the early taps are placed, so an early
+cluster is a leaf of its own and most of its shift links stay inside it. Hold repair meets the links
+out of it, and the run records count them. The port-register rule of sign-off (within 5% of the period or 30 ps of the mean) exempts
+these registers only because the sign-off configuration lists each group as a timing offset with its
+reason.
+
 Replay read path
 ~~~~~~~~~~~~~~~~
 
@@ -345,8 +469,9 @@ width 1.10.
   the die, one bit every 0.096 um on M5, so each bit runs straight. Stage 1 is held in a strip along the
   north edge and stage 2 in a strip along the south edge, and the hop between them is buffered in the
   rows it crosses. Because the stages are far apart, the stage-to-stage path is not hold-critical.
-- Signals use M1 to M7. Over an SRAM only M5 to M7 pass, so east-west wiring across a SRAM row uses M6
-  and the rows beside the macros. The band's crossing demand is checked at global route in run r03.
+- Signal wires use M2 to M7, and reach the cells' M1 pins through vias only. Over an SRAM only M5 to M7
+  pass, so east-west wiring across a SRAM row uses M6 and the rows beside the macros. The band's crossing
+  demand is checked at global route in run r03.
 
 Power grid
 ----------
