@@ -156,8 +156,8 @@ that covers each.
      - ``make check-clock-tree`` (SS and FF), its failing case ``check-clock-tree-bad``
    * - C4
      - The mean includes the early registers, so it moves by the sum of their offsets over the unscheduled
-       count (5.6 ps at SS and 3.8 ps at FF, not 5 and 3), and a launched path loses the offset plus
-       that move. The group count was 3,594, not 3,604.
+       count (5.6 ps at SS and 3.8 ps at FF at the reviewed offsets, not 5 and 3), and a launched path
+       loses the offset plus that move. The group count was 3,594, not 3,604.
      - medium
      - The offsets stay counted from the mean of all registers, from which the port budgets count too;
        the tuning measures that mean live. The figures and the count are corrected.
@@ -178,8 +178,8 @@ that covers each.
      - "Only the link out of an early cluster pays" does not hold where a cluster's flops lie in two
        chains or neighbouring clusters stand at opposite ends of their tolerance.
      - medium
-     - The claim is dropped. The chains are ordered along the leaves after the taps are placed, and the
-       scan-shift hold buffers are counted against the baseline.
+     - The claim is dropped. The chains are ordered along the leaves after the tree is built, and the
+       scan-shift hold buffers are counted against the baseline (1,199 to 1,691, run r28).
      - scan-shift class in the hold buffer table of the run record; shift-mode hold in the whole
        sign-off
    * - C8
@@ -198,7 +198,7 @@ that covers each.
      - The fabric offset covers all 1,920 entry registers though only 1,320 are short, and spends launched
        slack (worst -4 ps at FF) on the rest.
      - low
-     - Kept: the entries of one link lie mixed in the same clusters, so a tap cannot serve only the short
-       ones. Hold repair meets the launched paths that go short.
+     - Kept: the short entries lie mixed with the others in each link's stripe, and one offset serves
+       them all. Hold repair meets the launched paths that go short.
      - functional class in the hold buffer table of the run record
 

@@ -63,6 +63,25 @@ Two limits of the model stand:
 The model's delay arcs take the 5% derates from the chip SDC, as the block's own sign-off does, so read
 the chip SDC whole.
 
+Release 1.2
+-----------
+
+Release 1.2 has release 1.1's function (``TIMEOUT`` resets to 320, ``LLR_ID`` reads version 2), rebuilt
+from its RTL rather than patched, and meets the hold of its input paths with early clocks on the
+registers that capture them instead of hold buffers (the skew schedule note). For the chip:
+
+- Ports, pins and outline are 1.1's: the pin stage places every signal pin from release 1.1's table,
+  and the LEF is byte for byte 1.1's (run r29).
+- The GDS, netlist, SPEF and timing models change. The input setup and hold arcs of ``phy_rx_*``,
+  ``fab_tx_*`` and ``trace_in_*`` move by their registers' offsets: the setup time that the chip must
+  give rises, and the hold time falls, by about 50 ps at SS and 27 ps at FF on ``phy_rx``, 25 and
+  12 ps on ``fab_tx``, and 50 and 33 ps on ``trace_in``. The clock-to-output arcs of ``trace_out``
+  shrink by about 25 ps at SS and 22 ps at FF. The budgets hold these moves (sign-off, run r30).
+- The budgets are unchanged, but the mean clock arrival that they count from moved with the new tree
+  (table under Port timing), so the chip balances its registers on these paths to the new figures.
+- The scan chains keep their ports and lengths but are ordered along the new tree's leaves;
+  ``build/flow/scan_chains.txt`` gives the order for pattern generation.
+
 Release 1.1
 -----------
 
@@ -112,30 +131,25 @@ The port budgets count from the mean clock arrival at the block's registers, so 
 must be balanced to that arrival at the pins. Every input is registered within a short distance of its
 pin, and every output comes from a register, apart from the scan chain ends.
 
-The mean arrival after the edge at the block's clock pin, in ps, on the routed layout of run r12 with
-the port environment of the constraints, one corner a session (``make views`` writes it beside the
-budgets in each chip SDC). The chip balances its own registers on these paths to the block's clock
-pin plus this latency.
+The mean arrival after the edge at the block's clock pin, in ps, with the port environment of the
+constraints, one corner a session (``make views`` writes it beside the budgets in each chip SDC). The
+chip balances its own registers on these paths to the block's clock pin plus this latency.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - SS
-     - TT
-     - FF
+     - 1.2 (run r29) SS / TT / FF
+     - 1.0 and 1.1 (run r12) SS / TT / FF
    * - ``clk_link``
-     - 290.3
-     - 219.3
-     - 180.8
+     - 306.8 / 232.7 / 192.6
+     - 290.3 / 219.3 / 180.8
    * - ``clk_ahb``
-     - 146.0
-     - 107.5
-     - 87.4
+     - 125.1 / 91.3 / 73.7
+     - 146.0 / 107.5 / 87.4
    * - ``clk_test`` (``shift``)
-     - 307.6
-     - 232.1
-     - 191.7
+     - 323.3 / 244.7 / 202.9
+     - 307.6 / 232.1 / 191.7
 
 .. list-table::
    :header-rows: 1

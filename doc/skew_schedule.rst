@@ -3,9 +3,10 @@ Skew schedule
 
 This note is for the chip's integrator and for closure work on the block. It explains each clock
 offset that ``flow/skew_schedule.tsv`` schedules; that file stays the one source that the clock-tree
-stage, the ECO and the clock-tree check read. The figures of the final layout come from run r12
-(``make sram-offsets`` on ``build/flow/final.odb`` with its extracted SPEF, one corner a session);
-the comparison with no offset comes from run r11.
+stage, the routed stage and the clock-tree check read. The SRAM figures come from run r12 (``make
+sram-offsets`` on ``build/flow/final.odb`` with its extracted SPEF, one corner a session) and the
+comparison with no offset from run r11. The port register figures come from release 1.2's layout (run
+r29, ``make check-clock-tree`` on the routed database with its SPEF).
 
 The schedule
 ------------
@@ -185,3 +186,96 @@ That run scheduled -65 ps at SS and -45 ps at FF; the final schedule is 5 and 3 
   pins only for a path that fails in a run record, and no run has one.
 - **The SRAM read path to the merge register carries the SRAM's own offset and nothing more**: with
   397.1 ps of setup slack at SS on the final layout it needs no later merge clock.
+
+Port registers
+--------------
+
+From release 1.2 the registers that capture the PHY, fabric and trace inputs run early, so that their
+input hold comes from the clock instead of hold buffers (specification, Port-path hold). Their offsets
+count from the mean latency of ``clk_link``'s registers, midway between early and late arrival, from
+which the port budgets count too, and not from the tree's middle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 10 50
+
+   * - Pins
+     - SS (ps)
+     - FF (ps)
+     - Tolerance (ps)
+     - Paths served
+   * - ``*.u_checker.rx_data*/CLK``, ``*.u_checker.rx_valid*/CLK`` (650)
+     - -50
+     - -27
+     - 10
+     - ``phy_rx`` inputs to the receive registers
+   * - ``*.u_framer.entry_*/CLK`` (1,920)
+     - -25
+     - -12
+     - 18
+     - ``fab_tx`` inputs to the framer's entry registers
+   * - ``*u_trace_pipe.g_group*.first_word*/CLK`` (512)
+     - -50
+     - -33
+     - 18
+     - ``trace_in`` to the first trace stage
+   * - ``*u_trace_pipe.g_group*.second_word*/CLK`` (512)
+     - -25
+     - -22
+     - 12
+     - the first trace stage to the second, and the second to ``trace_out``
+
+**Reason.** Every input carries a minimum delay of 0 ps against the mean arrival, so a capturing
+register clocked at the mean needs its own lateness, the derates on its clock, its hold time and the
+8 ps uncertainty in hold delay. Without buffers the PHY registers need 33 ps at both corners, the trace
+registers 40 ps at SS and 28 ps at FF, and the fabric entries up to 16 ps at FF (medians, run r24);
+release 1.1 paid for it with 3,941 hold buffers on port paths and 1,822 on the trace bus.
+
+**How it is built.** The clock-tree stage sets each group's SS offset as a latency on its clock pins,
+and the tree builder builds it as skew in the tree (``tools/cts_hook.tcl``). The builder falls short of
+a group's latency by a share of its own, so the stage builds the tree again with each latency
+corrected by what it missed, until every group's mean stands within 5 ps of its SS offset (two trees
+in run r29). The FF value is what the tree's cells give at FF, about half the SS value for the PHY and
+fabric registers and two thirds for the trace stages. The trace registers sit behind their clock
+gates, and the builder runs each gate's branch early.
+
+**Tolerance.** A group's registers spread around its mean. The PHY registers lie along the west edge
+of each link's stripe and stand within 7 ps of each other. The fabric entries fill each link's stripe
+and spread over 32 ps at SS, and each trace gate's branch stands at its own offset, so the trace stages
+spread over 23 and 19 ps. The tolerances cover those spreads.
+
+.. list-table:: Realized offsets on the final layout (ps, from the mean; from the tree's middle in brackets)
+   :header-rows: 1
+
+   * - Pins
+     - SS
+     - FF
+   * - PHY receive registers
+     - -50.7 to -43.5 (-58.4 to -51.2)
+     - -30.8 to -25.0 (-35.1 to -29.3)
+   * - fabric entries
+     - -39.3 to -7.6 (-47.0 to -15.4)
+     - -23.2 to -0.4 (-27.5 to -4.7)
+   * - trace first stage
+     - -56.9 to -34.2 (-64.6 to -41.9)
+     - -40.4 to -25.9 (-44.7 to -30.2)
+   * - trace second stage
+     - -33.9 to -15.4 (-41.6 to -23.1)
+     - -27.1 to -16.6 (-31.4 to -20.9)
+   * - SRAMs (from their own registers)
+     - -64.7 to -56.0 (-67.5 to -55.1)
+     - -47.2 to -35.1 (-48.8 to -34.8)
+
+The mean is 7.7 ps earlier at SS than the middle of the nominal registers, which span 35.4 ps. Every
+pin stands within its tolerance and within 80 ps of both references (largest error 17.4 ps at SS and
+11.6 ps at FF, ``make check-clock-tree``).
+
+**Paths moved.** An early register launches early into the registers at nominal latency beside it,
+so the paths that the groups launch lose hold, and scan shift links out of an early group lose it in
+shift mode. Hold repair meets both: on the final layout of run r28 the functional class of hold
+buffers rose from 302 to 589 and the scan-shift class from 1,199 to 1,691, while the port class fell
+from 3,516 to 1,405 and the trace class from 1,906 to 575. The input setup that the offsets spend is
+more than 70 ps at SS on every group. The other port registers count their budgets from a mean that
+moved 5 to 8 ps earlier; no unscheduled port register stands more than 30 ps from it (sign-off's
+clocks check, run r30).
+

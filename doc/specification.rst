@@ -340,11 +340,11 @@ of the paths that the registers start, which an offset spends.
 
 No output register is short: the worst output hold at FF is 26 ps (``trace_out``). An offset of X on a
 group runs its registers X early. It removes up to X of the input need, spends X of input setup (the
-fabric entries keep 84 ps at SS after theirs, the others more than 200 ps), and takes X, plus the
+fabric entries keep 76 ps at SS after theirs, the others more than 200 ps), and takes X, plus the
 mean's move below, from the hold slack of each path that the group launches into a register at nominal
-latency. We choose X so that what stays on the inputs and
-what moves to the launched paths are smallest together at FF, where both are short, with SS covered.
-Like the SRAM's, an offset built from tree cells shrinks at FF, to about 0.68 of its SS value.
+latency. We choose X so that what stays on the inputs and what moves to the launched paths are
+smallest together at FF, where both are short, with SS covered. An offset built from tree cells
+shrinks at FF, by a share that the tree decides (below).
 
 .. list-table:: Offsets (ps, from the mean latency of ``clk_link``'s registers)
    :header-rows: 1
@@ -396,16 +396,15 @@ from the cells that build it, at about half the SS value for the PHY and fabric 
 thirds for the trace stages, and the schedule states what the routed layout gives.
 
 The offsets move the mean. The scheduled registers are 3,594 of 21,770 on ``clk_link``, and the mean
-includes them, so at these offsets it settles 5.6 ps earlier at SS and 3.8 ps at FF (7.7 and 5.9 ps
-at the early ends of the tolerances). The other port registers of
-``clk_link`` count their budgets from the moved mean, so their input hold loses that much and their
-output setup too, while ``clk_ahb``'s mean does not move. A scan shift link from an early register into
-a nominal one loses the offset in shift mode, and so does a ``scan_out`` driven by an early last flop.
-The chains are ordered along the clock tree's leaves after the early taps are placed, so an early
-cluster is a leaf of its own and most of its shift links stay inside it. Hold repair meets the links
-out of it, and the run records count them. The port-register rule of sign-off (within 5% of the period or 30 ps of the mean) exempts
-these registers only because the sign-off configuration lists each group as a timing offset with its
-reason.
+includes them, so at these offsets it settles 6.5 ps earlier at SS and 3.8 ps at FF than the mean of
+the others. The other port registers of ``clk_link`` count their budgets from the moved mean, so their
+input hold loses that much and their output setup too, while ``clk_ahb``'s mean does not move. A scan
+shift link from an early register into a nominal one loses the offset in shift mode, and so does a
+``scan_out`` driven by an early last flop. The chains are ordered along the clock tree's leaves after
+the tree is built, so most shift links stay within a leaf, and hold repair meets the links out of the
+early ones; the run records count them. Sign-off's port-register rule (within 5% of the period or
+30 ps of the mean) exempts these registers only because the sign-off configuration lists each group
+as a timing offset with its reason.
 
 Replay read path
 ~~~~~~~~~~~~~~~~

@@ -226,6 +226,60 @@ rows marked sign-off, which come from ``signoff run``.
      - 
      - 0
      - 23 passed, 0 failed; both layouts identical to r20's
+   * - r24
+     - baseline: the folded RTL through release 1.1's flow
+     - GDS, views
+     - +15.7
+     - 0
+     - +7.0 (FF)
+     - 55 at global route
+     - 0 (router)
+     - 15,750 um2 of cells, 3.84% hold buffers; pins moved from 1.1's
+   * - r25
+     - whole sign-off of r24 with ``--record``
+     - sign-off
+     - +29.6 (sign-off)
+     - 0
+     - +6.8 (FF)
+     - 
+     - 2 (V0.M1.AUX.3)
+     - SIGNOFF FAIL: gatesim (bench, random start 1) and drc; 26 passed
+   * - r26
+     - estimated against extracted parasitics on r24, and reruns from its tree
+     - routed stage
+     - +27.7 (fitted resistance and 8 ps margin)
+     - 0
+     - +4.9 (FF, detailed route)
+     - 
+     - 0
+     - routed stage adds 0 hold buffers instead of 448 on r24's tree
+   * - r27
+     - port register offsets from taps (16, then 64 registers a tap)
+     - clock tree, then GDS
+     - +17.1
+     - 
+     - -5.3 (FF)
+     - 13 at global route
+     - 0 (router)
+     - skew 75.2 ps and hold failing after the routed stage's tap moves; 3.14% hold buffers
+   * - r28
+     - offsets built by the tree; three ways of hold repair before routing
+     - GDS
+     - +16.9 to +18.0
+     - 0
+     - +5.2 to +7.8 (FF)
+     - 6 at global route
+     - 0 (router)
+     - 2.85%, 2.21% and 2.08% hold buffers; the flow takes the last
+   * - r29
+     - release 1.2 layout (the flow at 0e39bb0)
+     - GDS, views
+     - +16.9
+     - 0
+     - +5.2 (FF)
+     - 6 at global route
+     - 0 (router)
+     - 15,660 um2 of cells, 2.08% hold buffers; LEF identical to 1.1's
 
 Run r05 is sign-off's function checks, ``--only lock,design,bench,mutants,coverage``. The picture
 ``layout.png`` (routed, r12) is drawn by ``flow/picture_readme.py`` and ``placed.png`` (r03) is the
