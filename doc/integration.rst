@@ -90,9 +90,9 @@ is an ECO on the routed layout of release 1.0, and for the chip only the GDS and
 change. Ports, pins, pin order, outline, placement, clock tree and the M8 and M9 supply mesh are as in
 1.0, which sign-off's frozen check holds (run r17).
 
-``make eco-views`` writes the views of 1.1 to ``build/eco/flow/views/`` from the ECO's database, the
-same way as above, and ``make eco-readback`` reads them back against that database's flat timing
-(worst difference 5.9 ps at SS and 4.0 ps at FF, LEF and GDS agree, run r16).
+At commit 69fa362, ``make eco-views`` writes the views of 1.1 to ``build/eco/flow/views/`` from the
+ECO's database, the same way as above, and ``make eco-readback`` reads them back against that
+database's flat timing (worst difference 5.9 ps at SS and 4.0 ps at FF, LEF and GDS agree, run r16).
 
 - The LEF is byte for byte 1.0's, and so are the chip SDCs but for the comment that names the
   database, with the same clock arrivals.

@@ -730,10 +730,13 @@ passed.
 Release 1.1 ECO
 ---------------
 
-Release 1.1 resets every link's ``TIMEOUT`` to 320 and reads version 2 in ``LLR_ID``. It is made as an
-ECO on the routed database of release 1.0, whose RTL, testbench and scripts stay as they are, so that
-``make`` still rebuilds 1.0 byte for byte. The RTL and testbench changes are ``eco/rtl.patch`` and
-``eco/tb.patch``, which make applies to a copy of ``rtl/`` and ``tb/`` in ``build/eco/src``.
+Release 1.1 resets every link's ``TIMEOUT`` to 320 and reads version 2 in ``LLR_ID``. It was made as
+an ECO on the routed database of release 1.0, whose RTL, testbench and scripts stayed as they were, so
+that ``make`` still rebuilt 1.0 byte for byte. The RTL and testbench changes were ``eco/rtl.patch`` and
+``eco/tb.patch``, which make applied to a copy of ``rtl/`` and ``tb/`` in ``build/eco/src``. Release
+1.2 folds both patches into ``rtl/`` and ``tb/`` and builds the function from its RTL, so the ECO's
+files, configuration and stages left the sources; they stand at commit 69fa362, which rebuilds 1.1,
+and this section records how it was made.
 
 The patched RTL is synthesized with the release's script, libraries and constraints into 76,702 cells
 by synthesis's own count (76,692 as sign-off's ``synth_cells``, which leaves out the ten SRAMs). That
@@ -752,7 +755,7 @@ changed.
   driver nearest to the changed register where several nets carry the same values. This copies 38 cells (20 AO221x1, 11 AO32x1, 3 INVx1 and 4 others) and
   leaves 41 cells of the old cones, two of them repair buffers, without a load. A missed difference
   would show in the equivalence proof of the final netlist, which sign-off's ``equiv`` check and
-  ``make equiv-eco`` both run.
+  ``make equiv-eco`` both ran.
 - ``eco/1_patch.tcl`` connects the copies, removes the dead cells, and places each new cell at the mean
   of the routed pins on its nets, legalized with every routed cell LOCKED. The paths through the patch
   are judged with placement estimates and again on incremental global routes, and the 111 nets whose
