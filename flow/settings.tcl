@@ -259,8 +259,12 @@ foreach vt {R L SL} {
 
 # ECO
 # Routed timing is repaired only where it misses these margins, in one round of incremental routing.
+# A hold margin just under 0 repairs only the ends that fail. With 2 ps the repair lifted every end
+# below about 7 ps and added 1,610 buffers to run r29's layout; just under 0 it met hold on the same
+# database with one buffer and two resized cells, leaving +2.6 ps at FF (run r32), and the flow's
+# extraction reads hold within 0.2 ps of sign-off's (runs r24 and r25).
 set eco_setup_margin 0
-set eco_hold_margin 2
+set eco_hold_margin -0.001
 # Early taps further than this from their offset on extracted wires are fed anew.
 set eco_tap_tolerance 15.0
 # Rounds of routing again the nets of markers that the ECO's route leaves.
