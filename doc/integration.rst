@@ -71,7 +71,7 @@ from its RTL rather than patched, and meets the hold of its input paths with ear
 registers that capture them instead of hold buffers (the skew schedule note). For the chip:
 
 - Ports, pins and outline are 1.1's: the pin stage places every signal pin from release 1.1's table,
-  and the LEF is byte for byte 1.1's (run r29).
+  and the LEF is byte for byte 1.1's (run r33).
 - The GDS, netlist, SPEF and timing models change. The input setup and hold arcs of ``phy_rx_*``,
   ``fab_tx_*`` and ``trace_in_*`` move by their registers' offsets: the setup time that the chip must
   give rises, and the hold time falls, by about 50 ps at SS and 27 ps at FF on ``phy_rx``, 25 and
@@ -139,16 +139,16 @@ chip balances its own registers on these paths to the block's clock pin plus thi
    :header-rows: 1
 
    * - Clock
-     - 1.2 (run r29) SS / TT / FF
+     - 1.2 (run r33) SS / TT / FF
      - 1.0 and 1.1 (run r12) SS / TT / FF
    * - ``clk_link``
-     - 306.8 / 232.7 / 192.6
+     - 306.7 / 232.7 / 192.5
      - 290.3 / 219.3 / 180.8
    * - ``clk_ahb``
-     - 125.1 / 91.3 / 73.7
+     - 125.1 / 91.2 / 73.7
      - 146.0 / 107.5 / 87.4
    * - ``clk_test`` (``shift``)
-     - 323.3 / 244.7 / 202.9
+     - 323.2 / 244.7 / 202.8
      - 307.6 / 232.1 / 191.7
 
 .. list-table::

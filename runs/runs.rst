@@ -272,7 +272,7 @@ rows marked sign-off, which come from ``signoff run``.
      - 0 (router)
      - 2.85%, 2.21% and 2.08% hold buffers; the flow takes the last
    * - r29
-     - release 1.2 layout (the flow at 0e39bb0)
+     - first layout of the 1.2 flow (0e39bb0), before run r32
      - GDS, views
      - +16.9
      - 0
@@ -280,6 +280,33 @@ rows marked sign-off, which come from ``signoff run``.
      - 6 at global route
      - 0 (router)
      - 15,660 um2 of cells, 2.08% hold buffers; LEF identical to 1.1's
+   * - r30
+     - first release run of 1.2 on a clean clone of 0e39bb0, stopped
+     - GDS, views, sign-off's first checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rebuilt r29 byte for byte; stopped after run r32
+   * - r31
+     - CI on a clean clone of 0e39bb0 (23 minutes, beside run r30)
+     - GDS
+     - +16.9
+     - 0
+     - +5.2 (FF)
+     - 
+     - 0 (router)
+     - 17 passed, 0 failed; layout identical to r29's
+   * - r32
+     - the routed stage's hold margin, from r29's routed database
+     - routed stage
+     - +16.8
+     - 0
+     - +2.6 (FF, shift)
+     - 
+     - 0 (router)
+     - 1 hold buffer added instead of 1,610; 1.31% hold buffers
 
 Run r05 is sign-off's function checks, ``--only lock,design,bench,mutants,coverage``. The picture
 ``layout.png`` (routed, r12) is drawn by ``flow/picture_readme.py`` and ``placed.png`` (r03) is the

@@ -1,12 +1,13 @@
-r29: the layout of release 1.2
-==============================
+r29: the first layout of release 1.2's flow
+===========================================
 
 The flow at commit 0e39bb0, from synthesis to GDS and views: the folded RTL (76,702 cells), every
 signal pin from release 1.1's pin table, estimates with layer resistance fitted to extraction (run
 r26), signal wires on M2 to M7, the port register offsets built by the tree (run r28) and hold repaired
 at the clock-tree stage and after routing only. It was built in the project's folder and again by the
-release run (run r30) on a clean clone; the stage times are the first build's, on 8 threads beside
-other runs.
+first release run (run r30) on a clean clone; the stage times are the first build's, on 8 threads
+beside other runs. Run r32 then changed the routed stage's hold margin, which removed 1,609 of its hold
+buffers, and release 1.2 is that layout (run r33).
 
 .. list-table::
    :header-rows: 1
