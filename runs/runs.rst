@@ -307,6 +307,15 @@ rows marked sign-off, which come from ``signoff run``.
      - 
      - 0 (router)
      - 1 hold buffer added instead of 1,610; 1.31% hold buffers
+   * - r34
+     - CI on a clean clone of aa0b6f4 (19 minutes, beside run r33)
+     - GDS
+     - +16.8
+     - 0
+     - +2.6 (FF, shift)
+     - 
+     - 0 (router)
+     - 17 passed, 0 failed; layout identical to r33's
 
 Run r05 is sign-off's function checks, ``--only lock,design,bench,mutants,coverage``. The picture
 ``layout.png`` (routed, r12) is drawn by ``flow/picture_readme.py`` and ``placed.png`` (r03) is the
