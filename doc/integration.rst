@@ -76,7 +76,7 @@ registers that capture them instead of hold buffers (the skew schedule note). Fo
   ``fab_tx_*`` and ``trace_in_*`` move by their registers' offsets: the setup time that the chip must
   give rises, and the hold time falls, by about 50 ps at SS and 27 ps at FF on ``phy_rx``, 25 and
   12 ps on ``fab_tx``, and 50 and 33 ps on ``trace_in``. The clock-to-output arcs of ``trace_out``
-  shrink by about 25 ps at SS and 22 ps at FF. The budgets hold these moves (sign-off, run r30).
+  shrink by about 25 ps at SS and 22 ps at FF. The budgets hold these moves (sign-off, run r33).
 - The budgets are unchanged, but the mean clock arrival that they count from moved with the new tree
   (table under Port timing), so the chip balances its registers on these paths to the new figures.
 - The scan chains keep their ports and lengths but are ordered along the new tree's leaves;

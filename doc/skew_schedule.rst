@@ -277,5 +277,5 @@ buffers rose from 302 to 385, while the scan-shift class fell from 1,199 to 1,03
 3,516 to 1,056 and the trace class from 1,906 to 178 (run r24 for the baseline). The input setup that the offsets spend is
 more than 70 ps at SS on every group. The other port registers count their budgets from a mean that
 moved 5 to 8 ps earlier; no unscheduled port register stands more than 30 ps from it (sign-off's
-clocks check, run r30).
+clocks check, run r33).
 

@@ -307,6 +307,15 @@ rows marked sign-off, which come from ``signoff run``.
      - 
      - 0 (router)
      - 1 hold buffer added instead of 1,610; 1.31% hold buffers
+   * - r33
+     - release 1.2: ``make signoff`` with ``--record`` on a clean clone of aa0b6f4 (1 h 37 min)
+     - GDS, views, sign-off
+     - +24.3 (sign-off)
+     - 0
+     - +1.5 (FF, shift)
+     - 14 at global route
+     - 0
+     - SIGNOFF FAIL: gatesim (bench, random start 2) and goals (power, slack); 26 passed; 1.31% hold buffers
    * - r34
      - CI on a clean clone of aa0b6f4 (19 minutes, beside run r33)
      - GDS
