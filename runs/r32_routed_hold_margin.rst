@@ -72,5 +72,8 @@ Hold buffers by class with the margin just under 0 (``make hold-classes``):
      - 38%
 
 The port class stays above a quarter of the baseline's (879). At the clock-tree stage it already
-stood at 918, where hold repair works from placement parasitics with a 5 ps margin; that margin was
-not changed in this session.
+stood at 918, where hold repair works from placement parasitics with a 5 ps margin. A try with 1 ps
+there, from release 1.2's placement (run r33) through the routed stage on 8 threads, placed 1,528
+buffers at the clock tree instead of 2,153, but setup repair on global routes brought the count to
+2,725, detailed routing left -7.5 ps of hold and -1.7 ps of setup, and the final layout had 2,739 hold
+buffers (1.40%: port class 1,222, trace 273) with +5.9 ps of setup at SS. The 5 ps margin stays.
