@@ -230,16 +230,18 @@ port-registers:
 	done
 
 # ESTIMATES AGAINST EXTRACTION
-# A report with no limit: a routed database's global-route estimate against its extracted SPEF, net by
-# net and by layer, with the clock arrivals and the worst hold endpoints on both.
+# A report with no limit: a routed database's global-route estimate (or with COMPARE_ESTIMATE=placement,
+# its placement estimate) against its extracted SPEF, net by net and by layer, with the clock arrivals and the worst hold endpoints on both.
 COMPARE_DB ?= $(FLOW_DIR)/12_route.odb
 COMPARE_SPEF ?= $(FLOW_DIR)/12_route.spef
 COMPARE_DIR ?= $(CHECKS_DIR)/parasitics_compare
+COMPARE_ESTIMATE ?= global_routing
 
 .PHONY: parasitics-compare
 parasitics-compare:
 	@mkdir -p $(COMPARE_DIR)
-	COMPARE_DB=$(COMPARE_DB) COMPARE_SPEF=$(COMPARE_SPEF) COMPARE_DIR=$(COMPARE_DIR) THREADS=$(CHECK_THREADS) \
+	COMPARE_DB=$(COMPARE_DB) COMPARE_SPEF=$(COMPARE_SPEF) COMPARE_DIR=$(COMPARE_DIR) \
+		COMPARE_ESTIMATE=$(COMPARE_ESTIMATE) THREADS=$(CHECK_THREADS) \
 		$(PNR) scripts/parasitics_compare.tcl > $(COMPARE_DIR)/compare.log 2>&1 \
 		|| { tail -5 $(COMPARE_DIR)/compare.log; exit 1; }
 	grep -v '^\[INFO\|^\[WARNING\|^read \|^wrote \|^generated' $(COMPARE_DIR)/compare.log | tail -60

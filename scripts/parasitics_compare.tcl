@@ -3,7 +3,8 @@ source flow/timing.tcl
 
 # INPUTS
 # A routed database, the SPEF extracted from it, and a folder for the tables. COMPARE_RC names a Tcl
-# file of estimate settings that is sourced after the flow's own, to try other values.
+# file of estimate settings that is sourced after the flow's own, to try other values. COMPARE_ESTIMATE
+# is global_routing (the default) or placement, the estimate that the stages before global route use.
 proc required_input {name} {
     set path [from_environment $name ""]
     if {$path eq ""} {
@@ -22,6 +23,10 @@ if {$rc_changes ne ""} {
     set rc_changes [required_input COMPARE_RC]
 }
 set worst_count [from_environment COMPARE_WORST 200]
+set estimate_kind [from_environment COMPARE_ESTIMATE global_routing]
+if {$estimate_kind ni {global_routing placement}} {
+    error "COMPARE_ESTIMATE is $estimate_kind, not global_routing or placement"
+}
 file mkdir $out_dir
 puts "database $database, extracted $extracted_spef, estimate settings [expr {$rc_changes eq {} ? {flow} : $rc_changes}]"
 
@@ -46,7 +51,9 @@ set block [ord::get_db_block]
 # stage makes them.
 set estimate_spef $out_dir/estimate.spef
 file delete -force $estimate_spef
-if {[catch {estimate_parasitics -global_routing -spef_file $estimate_spef} message]} {
+if {$estimate_kind eq "placement"} {
+    estimate_parasitics -placement -spef_file $estimate_spef
+} elseif {[catch {estimate_parasitics -global_routing -spef_file $estimate_spef} message]} {
     puts "no global routes in the database ($message), routing again"
     set_global_routing_layer_adjustment $signal_layers $groute_adjustment
     global_route -allow_congestion -congestion_iterations 100
@@ -187,6 +194,7 @@ close $handle
 # NETS MATCHED
 set rows {}
 set unmatched {}
+set unestimated 0
 set db_names {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -198,6 +206,11 @@ foreach net [$block getNets] {
         continue
     }
     set missing 0
+    # The placement estimate writes no net whose pins all stand in one spot; those are counted apart.
+    if {$estimate_kind eq "placement" && ![dict exists $estimated $name]} {
+        incr unestimated
+        continue
+    }
     foreach {source nets} [list estimate $estimated extracted $extracted] {
         if {![dict exists $nets $name]} {
             lappend unmatched "$name has wires but no parasitics in the $source"
@@ -230,6 +243,9 @@ dict for {name values} $extracted {
     if {![dict exists $db_names $name]} {
         lappend unmatched "$name of the extracted file is no net of the database"
     }
+}
+if {$unestimated > 0} {
+    puts "$unestimated routed nets have no parasitics in the placement estimate and are left out"
 }
 if {[llength $unmatched] > 0} {
     puts [join [lrange $unmatched 0 19] \n]
