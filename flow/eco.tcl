@@ -1,9 +1,35 @@
 source flow/common.tcl
 source flow/timing.tcl
 open_scenes 12_route
+
+# SLOW-CORNER HOLD TARGET
+# Each mode is timed a second time at SS alone, with the hold uncertainty raised by eco_hold_target_ss,
+# so that the repair pads the ends that would keep less hold slack than that at SS, and only those. The
+# scenes are defined before the parasitics are read, which reach only the scenes that stand by then.
+set target_modes {}
+foreach {mode sdc} $modes {
+    set_mode ${mode}_ss_target
+    define_scene ${mode}_ss_target -mode ${mode}_ss_target -liberty $slow_libs
+    lappend target_modes ${mode}_ss_target $sdc
+}
+set_mode func
 use_layout_settings
 read_spef $build_dir/12_route.spef
 read_tree_constraints
+foreach {mode sdc} $target_modes {
+    set handle [open $sdc]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]$} $text -> hold_uncertainty]} {
+        error "$sdc sets no hold uncertainty on all clocks, which the slow-corner hold target raises"
+    }
+    read_sdc -mode $mode $sdc
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + $eco_hold_target_ss}] [all_clocks]
+}
+set_mode func
+set target_scenes [lmap {mode sdc} $target_modes {set mode}]
 
 set block [ord::get_db_block]
 
@@ -70,7 +96,7 @@ foreach net $retuned {
 
 set setup_misses 0
 set hold_misses 0
-foreach scene $scenes {
+foreach scene [concat $scenes $target_scenes] {
     if {[worst_slack -max -corner $scene] < $eco_setup_margin} {
         incr setup_misses
     }
@@ -151,9 +177,12 @@ for {set round 0} {$violations > 0 && $round < $eco_marker_rounds} {incr round} 
 
 # The database is saved ahead of extraction, which drops the router's patches.
 save_stage eco
+# eco.spef always holds the parasitics of the routing that the ECO leaves.
 if {$setup_misses + $hold_misses + $rerouted > 0} {
     extract_for_timing $build_dir/eco.spef
     read_tree_constraints
+} else {
+    file copy -force $build_dir/12_route.spef $build_dir/eco.spef
 }
 
 report_stage eco

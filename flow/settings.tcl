@@ -263,8 +263,16 @@ foreach vt {R L SL} {
 # below about 7 ps and added 1,610 buffers to run r29's layout; just under 0 it met hold on the same
 # database with one buffer and two resized cells, leaving +2.6 ps at FF (run r32), and the flow's
 # extraction reads hold within 0.2 ps of sign-off's (runs r24 and r25).
-set eco_setup_margin 0
+# Setup is repaired where it misses this margin, in ps: the release goal on setup at SS (+24.6 ps), less
+# the 2.6 ps by which the flow read the worst port path under sign-off (run r33), plus 1 ps.
+set eco_setup_margin 23
 set eco_hold_margin -0.001
+# Release 1.2's goals keep hold slack at SS within 5 ps of the baseline's +21.2 ps (sign-off, run r25),
+# which the repair of failing ends alone left at +6.0 ps (run r33, 146 ends under the goal in shift, 68
+# in func, most of them trace inputs to first-stage registers late in their group). The routed stage
+# pads the ends under this target at SS, in ps, 1.8 ps above the goal for the flow's difference from
+# sign-off.
+set eco_hold_target_ss 18.0
 # Early taps further than this from their offset on extracted wires are fed anew.
 set eco_tap_tolerance 15.0
 # Rounds of routing again the nets of markers that the ECO's route leaves.
