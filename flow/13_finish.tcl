@@ -1,6 +1,6 @@
 source flow/common.tcl
 source flow/timing.tcl
-open_scenes eco
+open_scenes recover
 use_layout_settings
 
 # FILLER

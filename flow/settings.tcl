@@ -278,6 +278,30 @@ set eco_tap_tolerance 15.0
 # Rounds of routing again the nets of markers that the ECO's route leaves.
 set eco_marker_rounds 3
 
+# POWER RECOVERY
+# On the routed layout, LVT and SLVT cells outside the clock network go to RVT, or from SLVT to LVT, one
+# at a time where every path through them keeps at least this much setup slack, in ps: the release goal
+# on setup at SS (+24.6 ps) plus 1.4 ps, since sign-off read port paths up to 0.8 ps under the flow
+# (run r35).
+set recover_setup_floor 26.0
+# After the cells are taken one at a time, each scene keeps this much setup slack, in ps, or what it had
+# if less: release 1.2's goals (the baseline's slack less 5 ps, sign-off run r25) plus 1.5 ps, and plus
+# 3 ps at func FF, where the flow read the worst path 1.8 ps above sign-off (run r35).
+set recover_scene_floors {func_SS 26.0 func_FF 168.0 shift_SS 3139.7 shift_FF 3568.9}
+# Hold floors, in ps: the routed stage's target at SS less 1 ps, and the release goal at FF (+1.8 ps)
+# plus 1 ps. A register's swap moves the clock of the registers beside it on its clock net.
+set recover_hold_floors {func_SS 17.0 func_FF 2.8 shift_SS 17.0 shift_FF 2.8}
+# Passes of the final check, which takes changed cells back from paths under the floor.
+set recover_passes 10
+# A scene meets its floor within this many ps. Swaps two nets away from a path still move it through its
+# slews, and swapped registers move the clock arrivals of the registers on the same branches of the tree:
+# the worst port path in func at SS lost 0.12 ps with no changed cell on it, on its nets or driving its
+# cells (run r37), beyond what the check takes back.
+set recover_tolerance 0.3
+# Registers on clock nets within this many ps of the mean arrival at SS and FF keep their flavour, since
+# the port budgets count from one of them.
+set recover_reference_band 2.0
+
 # VIEWS
 # Each corner's timing model comes from a session of its own.
 set view_corners {SS slow_libs TT typical_libs FF fast_libs}
