@@ -325,7 +325,52 @@ rows marked sign-off, which come from ``signoff run``.
      - 
      - 0 (router)
      - 17 passed, 0 failed; layout identical to r33's
+   * - r35
+     - the routed stage pads hold to 18 ps at SS and repairs setup under 23 ps, on r33's routed database
+     - routed stage, GDS, sign-off's power and slack
+     - +25.8 (sign-off)
+     - 0
+     - +2.0 (FF, shift; sign-off)
+     - 
+     - 0 (router)
+     - every slack goal met; 128.92 mW; 1.39% hold buffers
+   * - r36
+     - clock-tree stage setup margin 0 instead of 15 ps
+     - GDS, sign-off's power and slack
+     - +30.6 (sign-off)
+     - 0
+     - +3.2 (FF, shift; sign-off)
+     - 
+     - 0 (router)
+     - 127.03 mW, but setup at ``func`` FF (+158.9 ps) and ``shift`` SS missed; not taken
+   * - r37
+     - threshold recovery on the routed layout (449bff3)
+     - GDS, sign-off's power, slack and gate-level bench
+     - +24.6 (sign-off)
+     - 0
+     - +2.8 (FF, shift; sign-off)
+     - 
+     - 0 (router)
+     - 127.29 mW; SLVT 3.5% of cells; 1.41% hold buffers; every slack goal met
+   * - r38
+     - release 1.2: ``make signoff`` with ``--record`` on a clean clone of 0fc4dda (1 h 5 min)
+     - GDS, views, sign-off
+     - +24.6 (sign-off)
+     - 0
+     - +2.8 (FF, shift)
+     - 
+     - 0
+     - SIGNOFF PASS: 28 passed; 127.29 mW; 1.41% hold buffers; SLVT 3.5%
+   * - r39
+     - CI on a clean clone of 0fc4dda (20 minutes, beside run r38)
+     - GDS
+     - +23.8
+     - 0
+     - +3.1 (FF, shift)
+     - 
+     - 0 (router)
+     - 17 passed, 0 failed; layout identical to r37's and r38's
 
 Run r05 is sign-off's function checks, ``--only lock,design,bench,mutants,coverage``. The picture
-``layout.png`` (routed, r12) is drawn by ``flow/picture_readme.py`` and ``placed.png`` (r03) is the
+``layout.png`` (routed, r38) is drawn by ``flow/picture_readme.py`` and ``placed.png`` (r03) is the
 flow's placed picture, both copied by ``make run-pictures``.
