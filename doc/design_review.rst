@@ -179,7 +179,7 @@ that covers each.
        chains or neighbouring clusters stand at opposite ends of their tolerance.
      - medium
      - The claim is dropped. The chains are ordered along the leaves after the tree is built, and the
-       scan-shift hold buffers are counted against the baseline (1,199 to 1,032 in release 1.2, run r33).
+       scan-shift hold buffers are counted against the baseline (1,199 to 1,042 in release 1.2, run r38).
      - scan-shift class in the hold buffer table of the run record; shift-mode hold in the whole
        sign-off
    * - C8

@@ -71,16 +71,19 @@ from its RTL rather than patched, and meets the hold of its input paths with ear
 registers that capture them instead of hold buffers (the skew schedule note). For the chip:
 
 - Ports, pins and outline are 1.1's: the pin stage places every signal pin from release 1.1's table,
-  and the LEF is byte for byte 1.1's (run r33).
+  and the LEF is byte for byte 1.1's (run r38).
 - The GDS, netlist, SPEF and timing models change. The input setup and hold arcs of ``phy_rx_*``,
   ``fab_tx_*`` and ``trace_in_*`` move by their registers' offsets: the setup time that the chip must
   give rises, and the hold time falls, by about 50 ps at SS and 27 ps at FF on ``phy_rx``, 25 and
   12 ps on ``fab_tx``, and 50 and 33 ps on ``trace_in``. The clock-to-output arcs of ``trace_out``
-  shrink by about 25 ps at SS and 22 ps at FF. The budgets hold these moves (sign-off, run r33).
+  shrink by about 25 ps at SS and 22 ps at FF. The budgets hold these moves (sign-off, run r38).
 - The budgets are unchanged, but the mean clock arrival that they count from moved with the new tree
   (table under Port timing), so the chip balances its registers on these paths to the new figures.
 - The scan chains keep their ports and lengths but are ordered along the new tree's leaves;
   ``build/flow/scan_chains.txt`` gives the order for pattern generation.
+- After routing, cells whose paths keep time to spare go from LVT or SLVT to RVT, or from SLVT to LVT,
+  in place: 16,614 and 1,501 cells (run r37). Footprints, pins and wires stay; SLVT falls from 14.2%
+  to 3.5% of cells, and power on the workload at TT from 128.9 to 127.3 mW (runs r35 and r37).
 
 Release 1.1
 -----------
@@ -139,13 +142,13 @@ chip balances its own registers on these paths to the block's clock pin plus thi
    :header-rows: 1
 
    * - Clock
-     - 1.2 (run r33) SS / TT / FF
+     - 1.2 (run r38) SS / TT / FF
      - 1.0 and 1.1 (run r12) SS / TT / FF
    * - ``clk_link``
-     - 306.7 / 232.7 / 192.5
+     - 306.7 / 232.6 / 192.5
      - 290.3 / 219.3 / 180.8
    * - ``clk_ahb``
-     - 125.1 / 91.2 / 73.7
+     - 125.0 / 91.2 / 73.7
      - 146.0 / 107.5 / 87.4
    * - ``clk_test`` (``shift``)
      - 323.2 / 244.7 / 202.8

@@ -6,7 +6,7 @@ offset that ``flow/skew_schedule.tsv`` schedules; that file stays the one source
 stage, the routed stage and the clock-tree check read. The SRAM figures come from run r12 (``make
 sram-offsets`` on ``build/flow/final.odb`` with its extracted SPEF, one corner a session) and the
 comparison with no offset from run r11. The port register figures come from release 1.2's layout (run
-r33, ``make check-clock-tree`` on the routed database with its SPEF).
+r38, ``make check-clock-tree`` on the final database with its SPEF).
 
 The schedule
 ------------
@@ -235,7 +235,7 @@ release 1.1 paid for it with 3,941 hold buffers on port paths and 1,822 on the t
 and the tree builder builds it as skew in the tree (``tools/cts_hook.tcl``). The builder falls short of
 a group's latency by a share of its own, so the stage builds the tree again with each latency
 corrected by what it missed, until every group's mean stands within 5 ps of its SS offset (two trees
-in run r33). The FF value is what the tree's cells give at FF, about half the SS value for the PHY and
+in run r38). The FF value is what the tree's cells give at FF, about half the SS value for the PHY and
 fabric registers and two thirds for the trace stages. The trace registers sit behind their clock
 gates, and the builder runs each gate's branch early.
 
@@ -251,31 +251,31 @@ spread over 23 and 19 ps. The tolerances cover those spreads.
      - SS
      - FF
    * - PHY receive registers
-     - -50.6 to -43.4 (-58.2 to -51.0)
-     - -30.7 to -24.9 (-35.0 to -29.2)
+     - -50.8 to -43.6 (-58.4 to -51.2)
+     - -30.8 to -25.2 (-35.0 to -29.4)
    * - fabric entries
-     - -39.2 to -7.6 (-46.8 to -15.2)
-     - -23.2 to -0.4 (-27.5 to -4.6)
+     - -39.2 to -7.6 (-46.8 to -15.3)
+     - -23.2 to -0.4 (-27.5 to -4.7)
    * - trace first stage
-     - -57.1 to -34.2 (-64.7 to -41.8)
-     - -40.5 to -26.0 (-44.8 to -30.2)
+     - -57.0 to -34.2 (-64.7 to -41.8)
+     - -40.5 to -25.9 (-44.8 to -30.2)
    * - trace second stage
-     - -33.8 to -15.7 (-41.4 to -23.3)
-     - -27.1 to -16.7 (-31.3 to -20.9)
+     - -33.8 to -15.7 (-41.5 to -23.3)
+     - -27.0 to -16.7 (-31.3 to -21.0)
    * - SRAMs (from their own registers)
-     - -64.7 to -56.0 (-67.4 to -55.0)
-     - -47.2 to -35.1 (-48.7 to -34.8)
+     - -64.6 to -55.9 (-67.4 to -55.0)
+     - -47.1 to -35.0 (-48.7 to -34.8)
 
-The mean is 7.6 ps earlier at SS than the middle of the nominal registers, which span 35.0 ps. Every
+The mean is 7.6 ps earlier at SS than the middle of the nominal registers, which span 35.1 ps. Every
 pin stands within its tolerance and within 80 ps of both references (largest error 17.4 ps at SS and
 11.6 ps at FF, ``make check-clock-tree``).
 
 **Paths moved.** An early register launches early into the registers at nominal latency beside it,
 so the paths that the groups launch lose hold, and scan shift links out of an early group lose it in
-shift mode. Hold repair meets both: on release 1.2's layout (run r33) the functional class of hold
-buffers rose from 302 to 385, while the scan-shift class fell from 1,199 to 1,032, the port class from
-3,516 to 1,056 and the trace class from 1,906 to 178 (run r24 for the baseline). The input setup that the offsets spend is
+shift mode. Hold repair meets both: on release 1.2's layout (run r38) the functional class of hold
+buffers rose from 302 to 392, while the scan-shift class fell from 1,199 to 1,042, the port class from
+3,516 to 1,058 and the trace class from 1,906 to 366 (run r24 for the baseline). The input setup that the offsets spend is
 more than 70 ps at SS on every group. The other port registers count their budgets from a mean that
 moved 5 to 8 ps earlier; no unscheduled port register stands more than 30 ps from it (sign-off's
-clocks check, run r33).
+clocks check, run r38).
 

@@ -722,10 +722,10 @@ Sign-off
 limits in ``signoff/sorella_llr.limits.toml``. The block is one flat level, so sign-off times the flat
 layout directly and flat timing across a hierarchy does not apply. The IR-drop run feeds the grid at
 bump positions on M9 rather than over every strap, so that the drop is that of a real supply.
-The open items stand in ``tb/pending``, which is locked with one row that names no check. Sign-off
-reads one list only, so ``signoff/pending`` is gone, and a miss of either configuration cannot be
-listed while the locked list stays as it is. Nothing has been open since run r13, in which every check
-passed.
+The open items stand in ``tb/pending``, which is locked with one row that names no check; the
+project's copy may drop or narrow that row. Sign-off reads one list only, so ``signoff/pending`` is
+gone. The list is empty since release 1.2's release run (run r38), in which every check passed and
+every goal of the configuration was met.
 
 Release 1.1 ECO
 ---------------
