@@ -370,6 +370,15 @@ rows marked sign-off, which come from ``signoff run``.
      - 
      - 0 (router)
      - 17 passed, 0 failed; layout identical to r37's and r38's
+   * - r40
+     - PHY offset -62 ps, then fabric -32 ps as well (scratch, not kept)
+     - global route
+     - +2.6 and +21.7
+     - 0
+     - -0.4 and -0.1 (FF)
+     - 
+     - 
+     - port class 590 and 426 at global route, but PHY pins up to 96.6 ps before the tree's middle and ``shift`` setup 71 and 59 ps lower
 
 Run r05 is sign-off's function checks, ``--only lock,design,bench,mutants,coverage``. The picture
 ``layout.png`` (routed, r38) is drawn by ``flow/picture_readme.py`` and ``placed.png`` (r03) is the
