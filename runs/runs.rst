@@ -379,6 +379,15 @@ rows marked sign-off, which come from ``signoff run``.
      - 
      - 
      - port class 590 and 426 at global route, but PHY pins up to 96.6 ps before the tree's middle and ``shift`` setup 71 and 59 ps lower
+   * - r41
+     - CI on a clean clone of 93f4567, the records after release 1.2 (19 minutes, alone on the machine)
+     - GDS
+     - +23.8
+     - 0
+     - +3.1 (FF, shift)
+     - 
+     - 0 (router)
+     - 17 passed, 0 failed; layout identical to r38's
 
 Run r05 is sign-off's function checks, ``--only lock,design,bench,mutants,coverage``. The picture
 ``layout.png`` (routed, r38) is drawn by ``flow/picture_readme.py`` and ``placed.png`` (r03) is the
