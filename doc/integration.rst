@@ -119,6 +119,12 @@ Clocks and resets
   selects the root clock muxes.
 - Both resets may be asserted at any time. The block synchronizes assertion and release, so the fabric
   sees its handshake outputs fall at a clock edge.
+- At power-up the block's outputs are undefined until each reset has acted, at the fifth ``clk_link``
+  edge after ``rst_link_n`` falls and the third ``clk_ahb`` edge after ``rst_ahb_n`` falls. The chip
+  must assert both resets from power-up with both clocks running and hold them past those edges. Until
+  then the PHY, the fabric, the trace collector, the barrier controller and the bus master must not take
+  any output of the block as a transfer, a release or a response. A reset asserted later, in
+  mid-traffic, leaves the outputs valid up to its edge.
 - Link partners must be reset together, or enabled together through ``LINK_ENABLE``. After either,
   each link is quiet for 256 cycles. That covers a one-way flight of up to 108 cycles plus the partners'
   PHY latency and reset skew; longer board links need a longer quiet period.

@@ -228,6 +228,9 @@ Link domain reset
   ``rst_link_n`` falls (the sixth when the fall meets the synchronizer's setup window), ``fab_tx_ready``,
   ``phy_tx_valid``, ``fab_rx_valid``, ``bar_release`` and ``bar_ready`` are 0. They are cleared by their
   own port registers, so each falls at a clock edge.
+- Until that edge every ``clk_link`` output follows the state of the logic as in normal operation.
+  After power-up that state is undefined, and so are the outputs up to that edge, which may show a
+  flit, a release or a ready.
 - The logic behind those ports is reset one cycle after the port registers. A transfer completed before
   that cycle is taken and then lost with the reset.
 - The reset clears every link, the barrier, the register file and the link half of the register
@@ -246,7 +249,8 @@ Register bus reset
 
 - ``rst_ahb_n`` passes a two-flop synchronizer on ``clk_ahb``. ``ahb_hreadyout`` and ``ahb_hresp`` are 0
   from the third ``clk_ahb`` edge after ``rst_ahb_n`` falls until the first edge after the synchronizer
-  releases the reset. The address phase register keeps capturing, so a
+  releases the reset. Until the third edge the AHB outputs follow the state of the port, which is
+  undefined after power-up. The address phase register keeps capturing, so a
   transfer whose address phase falls in the first cycle after ``rst_ahb_n`` rises is held with wait
   states and then served.
 - Either reset clears both halves of the register crossing, each half through a synchronizer on its own

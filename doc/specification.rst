@@ -656,9 +656,13 @@ Verification
 
 The testbench (``tb/``) is self-checking at the top level and was written from the interface note by
 an engineer who did not write the RTL. Its reference model of the link pair and the barrier is the
-scoreboard. The PHY side loops each link back through a channel model with a delay of up to 108 cycles
-each way, CRC corruption and lost flits, or cross-connects link pairs. The channel keeps its contents
-across a link reset.
+scoreboard. The PHY side loops each link back through a channel model with CRC corruption and lost
+flits, or cross-connects link pairs. The longest board link's flight of 80 ns each way is rounded to the
+nearest cycle of the bench's clock (108 cycles at 740.7 ps). The channel keeps its contents across a link
+reset. Registers start at random in gate-level runs, so after power-up the bench judges no output of a
+clock domain before that domain's reset has acted (the fifth ``clk_link`` edge and the third ``clk_ahb``
+edge after the fall). From that edge until the release every output must hold its reset value, and after
+a later reset in mid-traffic every output is judged in every cycle.
 
 .. list-table::
    :header-rows: 1
