@@ -81,9 +81,12 @@ check-flow-bad: $(FLOW_DIR)/8_place.sum
 	@while read -r line; do grep -q "^$$line" build/ci/check_flow_bad.txt || { echo "missing: $$line"; exit 1; }; done \
 		< tests/cases/flow_bad/expected.txt
 
-# The bench on a copy of the RTL with the NAK bit left set must end in BENCH FAIL.
+# The bench on a copy of the RTL with a deliberate bug must end in BENCH FAIL, in the run named beside
+# each patch.
 bench-bad:
-	bash scripts/bench_bad.sh
+	bash scripts/bench_bad.sh tests/cases/bench_bad/nak_bit_stays.patch nak_positions
+	bash scripts/bench_bad.sh tests/cases/bench_bad/rx_valid_past_reset.patch reset_link
+	bash scripts/bench_bad.sh tests/cases/bench_bad/ready_after_reset.patch reset_link
 
 # PICTURES FOR THE RECORDS
 # runs/layout.png is drawn by flow/picture_readme.py from the final DEF; runs/placed.png is the

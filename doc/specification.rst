@@ -717,7 +717,9 @@ mutant-proof-bad`` runs the same proof on a mutant of the same line that the fab
 arriving in an empty store takes the other buffer as its head), and it ends not equivalent. No test can
 tell the survivor from the design, so the mutants check's figure stays at 29 of 30.
 
-A patch that leaves the NAK bit set in every trailer makes the bench fail (``make bench-bad``).
+Three deliberate bugs on a copy of the RTL must each make the bench fail (``make bench-bad``, in CI):
+the NAK bit left set in every trailer, ``fab_rx_valid`` cleared one cycle after the edge at which the
+link reset acts, and ``fab_tx_ready`` at 1 in the first cycle after the port registers leave the reset.
 
 Sign-off
 --------

@@ -1,8 +1,9 @@
 #!/bin/bash
 
-patch_file=tests/cases/bench_bad/nak_bit_stays.patch
-run=nak_positions
-out=${BENCH_BAD_DIR:-build/bench_bad}
+# Usage: bench_bad.sh PATCH RUN
+patch_file=$1
+run=$2
+out=${BENCH_BAD_DIR:-build/bench_bad}/$(basename $patch_file .patch)
 
 rm -rf $out
 mkdir -p $out

@@ -29,6 +29,10 @@ signoff run signoff/sorella_llr.toml -j 6 --only lock,design,bench,coverage,muta
     > "$log_dir/function.log" 2>&1 &
 function_pid=$!
 
+# Deliberate bugs on copies of the RTL, each of which the bench must catch.
+make bench-bad > "$log_dir/bench-bad.log" 2>&1 &
+bench_bad_pid=$!
+
 # FLOW AT FULL SIZE
 step synth make synth
 step equiv-fault make equiv-fault
@@ -80,6 +84,18 @@ function_result() {
 
 function_result function $function_pid
 
+wait $bench_bad_pid
+bench_bad_status=$?
+grep '^\(PASS\|FAIL\) bench_bad' "$log_dir/bench-bad.log"
+if [ $bench_bad_status -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS bench-bad"
+else
+    failed=$((failed + 1))
+    failures="$failures bench-bad"
+    echo "FAIL bench-bad (exit $bench_bad_status)"
+    tail -40 "$log_dir/bench-bad.log"
+fi
 
 # SURVIVING MUTANT
 # The mutant that sign-off's mutants check leaves alive, proved equivalent at the receive store's ports,
