@@ -388,6 +388,15 @@ rows marked sign-off, which come from ``signoff run``.
      - 
      - 0 (router)
      - 17 passed, 0 failed; layout identical to r38's
+   * - r43
+     - trial of a 1.40 GHz grade: ``clk_link`` at 714.2 ps, the rest of release 1.2's flow unchanged (scratch, not kept)
+     - global route
+     - +22.9
+     - 0
+     - -0.1 (FF, shift); not repaired at this stage
+     - 30
+     - 
+     - 15,538 um2 of cells; SLVT 15.9%; 1.20% hold buffers; every class closes on estimates
 
 Run r05 is sign-off's function checks, ``--only lock,design,bench,mutants,coverage``. The picture
 ``layout.png`` (routed, r38) is drawn by ``flow/picture_readme.py`` and ``placed.png`` (r03) is the
