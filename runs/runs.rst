@@ -388,6 +388,15 @@ rows marked sign-off, which come from ``signoff run``.
      - 
      - 0 (router)
      - 17 passed, 0 failed; layout identical to r38's
+   * - r42
+     - bench judges no output before its domain's reset has acted; run r24's layout rebuilt from e6352a5
+     - gate-level bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r25's netlist: old bench fails from start 1 as in r25, corrected bench 22 of 22; release 1.2's netlist 110 of 110 from ten starts
    * - r43
      - trial of a 1.40 GHz grade: ``clk_link`` at 714.2 ps, the rest of release 1.2's flow unchanged (scratch, not kept)
      - global route
@@ -397,6 +406,24 @@ rows marked sign-off, which come from ``signoff run``.
      - 30
      - 
      - 15,538 um2 of cells; SLVT 15.9%; 1.20% hold buffers; every class closes on estimates
+   * - r44
+     - release 1.2 with the corrected bench: ``make signoff`` with ``--record`` on a clean clone of 3bf3593 (1 h 12 min)
+     - GDS, views, sign-off
+     - +24.6 (sign-off)
+     - 0
+     - +2.8 (FF, shift)
+     - 
+     - 0
+     - SIGNOFF PASS: 28 passed; layout identical to r38's; ten random starts pass
+   * - r45
+     - CI on a clean clone of 2265008 (25 minutes, beside run r44)
+     - GDS
+     - +23.8
+     - 0
+     - +3.1 (FF, shift)
+     - 
+     - 0 (router)
+     - 18 passed, 0 failed; layout identical to r38's
 
 Run r05 is sign-off's function checks, ``--only lock,design,bench,mutants,coverage``. The picture
 ``layout.png`` (routed, r38) is drawn by ``flow/picture_readme.py`` and ``placed.png`` (r03) is the
