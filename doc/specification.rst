@@ -728,10 +728,11 @@ Sign-off
 limits in ``signoff/sorella_llr.limits.toml``. The block is one flat level, so sign-off times the flat
 layout directly and flat timing across a hierarchy does not apply. The IR-drop run feeds the grid at
 bump positions on M9 rather than over every strap, so that the drop is that of a real supply.
-The open items stand in ``tb/pending``, which is locked with one row that names no check; the
-project's copy may drop or narrow that row. Sign-off reads one list only, so ``signoff/pending`` is
-gone. The list is empty since release 1.2's release run (run r38), in which every check passed and
-every goal of the configuration was met.
+The open items stand in ``tb/pending``. Sign-off reads one list only, so ``signoff/pending`` is gone.
+The list is empty since release 1.2's first release run (run r38), in which every check passed and
+every goal of the configuration was met. The locked copies are the RTL and the limits, and the
+testbench is the project's own. Release 1.2 was signed off again with the corrected testbench (run
+r44).
 
 Release 1.1 ECO
 ---------------
