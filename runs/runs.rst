@@ -424,6 +424,15 @@ rows marked sign-off, which come from ``signoff run``.
      - 
      - 0 (router)
      - 18 passed, 0 failed; layout identical to r38's
+   * - r46
+     - CI on a clean clone of 4cba2f9, the records and notes after release 1.2's second sign-off (22 minutes, alone on the machine)
+     - GDS
+     - +23.8
+     - 0
+     - +3.1 (FF, shift)
+     - 
+     - 0 (router)
+     - 18 passed, 0 failed; layout identical to r38's
 
 Run r05 is sign-off's function checks, ``--only lock,design,bench,mutants,coverage``. The picture
 ``layout.png`` (routed, r38) is drawn by ``flow/picture_readme.py`` and ``placed.png`` (r03) is the
