@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "clk_link",
-      "period_ns": 0.7407,
-      "target_ns": 0.7407
+      "period_ns": 0.7142,
+      "target_ns": 0.7142
     },
     {
       "port": "clk_ahb",

@@ -1,6 +1,9 @@
 # CLOCKS
-create_clock -name clk_link -period 740.7 [get_ports clk_link]
-create_clock -name clk_ahb -period 2000 [get_ports clk_ahb]
+# The 1.40 GHz grade (release 1.3 on). The bounds below that one period sets derive from these two.
+set link_period 714.2
+set ahb_period 2000
+create_clock -name clk_link -period $link_period [get_ports clk_link]
+create_clock -name clk_ahb -period $ahb_period [get_ports clk_ahb]
 
 set_clock_uncertainty -setup 22 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -85,13 +88,13 @@ set_output_delay {*}$ahb_outside -min 0 $ahb_scan_out
 # CROSSINGS
 # Register requests cross from clk_ahb with their address and data held stable, and the request passes
 # a two-flop synchronizer before clk_link reads the data. One clk_link period keeps the data ahead of it.
-set_max_delay -ignore_clock_latency 740 -from [get_clocks clk_ahb] -to [get_clocks clk_link]
+set_max_delay -ignore_clock_latency $link_period -from [get_clocks clk_ahb] -to [get_clocks clk_link]
 # The synchronizers resample these paths, so they carry no hold requirement.
 set_false_path -hold -from [get_clocks clk_ahb] -to [get_clocks clk_link]
 
 # Acknowledges, read data and the link half's reset state cross back the same way, and clk_ahb reads
 # the held data only behind its own two-flop synchronizer. One clk_ahb period keeps the data ahead of it.
-set_max_delay -ignore_clock_latency 2000 -from [get_clocks clk_link] -to [get_clocks clk_ahb]
+set_max_delay -ignore_clock_latency $ahb_period -from [get_clocks clk_link] -to [get_clocks clk_ahb]
 # The synchronizers resample these paths, so they carry no hold requirement.
 set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_ahb]
 
@@ -102,12 +105,12 @@ set_input_delay 0 -clock clk_link [get_ports rst_link_n]
 set_input_delay 0 -clock clk_ahb [get_ports rst_ahb_n]
 
 # rst_link_n is asynchronous and enters two-flop synchronizers. One clk_link period bounds its wire.
-set_max_delay -ignore_clock_latency 740 -from [get_ports rst_link_n]
+set_max_delay -ignore_clock_latency $link_period -from [get_ports rst_link_n]
 # The synchronizers resample the reset, so it carries no hold requirement.
 set_false_path -hold -from [get_ports rst_link_n]
 
 # rst_ahb_n is asynchronous and enters two-flop synchronizers. One clk_ahb period bounds its wire.
-set_max_delay -ignore_clock_latency 2000 -from [get_ports rst_ahb_n]
+set_max_delay -ignore_clock_latency $ahb_period -from [get_ports rst_ahb_n]
 # The synchronizers resample the reset, so it carries no hold requirement.
 set_false_path -hold -from [get_ports rst_ahb_n]
 

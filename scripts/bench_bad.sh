@@ -53,7 +53,10 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
     exit 1
 fi
 
-$out/obj/bench +verilator+seed+1 +test=$run +period_ns=0.7407 > $out/run.log 2>&1
+# The bench runs at the clk_link period that design.json gives.
+period=$(python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk_link"))') \
+    || { echo "FAIL bench_bad: no clk_link period in design.json"; exit 1; }
+$out/obj/bench +verilator+seed+1 +test=$run +period_ns=$period > $out/run.log 2>&1
 
 if grep -q "^BENCH FAIL" $out/run.log && ! grep -q "^BENCH PASS" $out/run.log; then
     grep -m 3 "^ERROR" $out/run.log
