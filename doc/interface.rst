@@ -35,7 +35,7 @@ Ports
      - 1
      - west
      -
-     - 1.35 GHz link clock (period 740.7 ps)
+     - 1.40 GHz link clock (period 714.2 ps)
    * - ``clk_ahb``
      - in
      - 1
@@ -240,7 +240,8 @@ Link domain reset
   sends nothing on ``phy_tx``, discards every flit on ``phy_rx``, and holds ``fab_tx_ready`` at 0. A
   frame with any flit received during the quiet period is dropped whole, without a NAK or a count. This
   removes frames that were in flight on the board when the partners were reset. The period covers the
-  longest one-way flight (108 cycles), both PHYs' latency and the skew between the partners' resets.
+  longest one-way flight (80 ns, 112 cycles at 714.2 ps), both PHYs' latency and the skew between the
+  partners' resets.
 - ``trace_out_valid`` is 0 from the fifth edge after ``rst_link_n`` falls until a valid word has passed
   both stages after the release.
 
@@ -519,5 +520,7 @@ Link *n* has its registers at 0x100 + 0x40 *n*.
      - counter
      - ACK or NAK values outside the window
 
-This note describes release 1.1. Release 1.0 reset ``TIMEOUT`` to 512 and read version 1 in ``LLR_ID``,
-and is otherwise the same at the ports and registers.
+This note describes release 1.3, whose ports and registers are those of releases 1.1 and 1.2. Release
+1.3 runs ``clk_link`` at 1.40 GHz (714.2 ps), and releases 1.0 to 1.2 ran it at 1.35 GHz (740.7 ps).
+Release 1.0 reset ``TIMEOUT`` to 512 and read version 1 in ``LLR_ID``, and is otherwise the same at the
+ports and registers.

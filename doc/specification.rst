@@ -3,14 +3,16 @@ Sorella-LLR block specification
 
 Sorella-LLR is the link-level retry layer for the board links of an emulator interconnect chip, and
 the chip's emulation-cycle barrier. Each link moves one 64-bit flit per ``clk_link`` cycle in each
-direction (86.4 Gb/s at 1.35 GHz). The block frames fabric flits, keeps the last 32 frames of each
+direction (89.6 Gb/s at 1.40 GHz). The block frames fabric flits, keeps the last 32 frames of each
 link in a 256x64 single-port SRAM, checks and acknowledges received frames, and replays from the
 oldest unacknowledged frame after a NAK or a timeout (go-back-N). A 512-bit trace bus passes through
 in two register stages, and an AHB-Lite port on its own clock reaches the registers.
 
-The block is one flat level, ``sorella_llr``, on ASAP7 at 1.35 GHz. The ports, registers, frame format
-and protocol rules are specified in the Sorella-LLR interface note. This note gives the structure,
-the pipeline, the clocking and the floorplan, and derives the main sizes and margins.
+The block is one flat level, ``sorella_llr``, on ASAP7 at 1.40 GHz (714.2 ps) from release 1.3.
+Release 1.3 is a speed grade of release 1.2's RTL, with the same outline, pins, LEF, ports and function.
+Release 1.2 and the releases before it ran ``clk_link`` at 1.35 GHz (740.7 ps). The ports, registers,
+frame format and protocol rules are specified in the Sorella-LLR interface note. This note gives the
+structure, the pipeline, the clocking and the floorplan, and derives the main sizes and margins.
 
 Units
 -----
@@ -85,7 +87,7 @@ Clocks and modes
      - Use
    * - ``clk_link``
      - PHY transmit PLL
-     - 740.7 ps
+     - 714.2 ps (1.40 GHz)
      - links, fabric, barrier, trace bus and the registers
    * - ``clk_ahb``
      - control fabric
@@ -135,8 +137,9 @@ takes a transfer while the logic behind it is in reset.
   the crossing. The SRAM contents are kept, since a replay reads only slots written since the reset.
 - After the reset, and after a link is enabled, the link keeps a quiet period of 256 cycles. It sends
   nothing and discards every received flit, so frames still in flight on the board are not taken as new
-  data. The longest one-way flight is 108 cycles, which leaves 148 cycles for both PHYs' latency and the
-  skew between the partners' resets.
+  data. The longest one-way flight, 80 ns, is 112 cycles at 714.2 ps, which leaves 144 cycles
+  (102.8 ns) for both PHYs' latency and the skew between the partners' resets. The quiet period is fixed
+  in cycles, so it lasts 182.8 ns at 1.40 GHz, against 189.6 ns at release 1.2's 1.35 GHz.
 - A reset of ``clk_ahb`` alone clears the AHB slave and, through a synchronizer on each clock, both halves
   of the crossing. Link traffic goes on. A half starts no request until it sees the other half out of
   reset and idle, so an acknowledge from an access cut by the reset is never taken for a new one.
@@ -206,6 +209,30 @@ intake to the buffer's write data register, to the merge register a cycle later 
 after that. A replayed word reaches the merge register one cycle later than a new flit would, so the
 framer leaves one idle buffer cycle after the last replay read and the wire shows no gap there.
 
+The latencies are fixed in cycles, so in time they follow the period. The trace bus's two register
+stages are included for comparison.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - Latency
+     - Cycles (limit)
+     - At 714.2 ps
+     - At 740.7 ps (release 1.2)
+   * - NAK to first replayed flit
+     - 7 (9)
+     - 5.00 ns (limit 6.43 ns)
+     - 5.18 ns (limit 6.67 ns)
+   * - last ACK to ``bar_release``
+     - 6 (6)
+     - 4.29 ns
+     - 4.44 ns
+   * - ``trace_in`` to ``trace_out``
+     - 2 (fixed)
+     - 1.43 ns
+     - 1.48 ns
+
 The pointer loop chooses between a NAK, a timeout and the next replay word and loads the SRAM address
 register in one cycle, with every select input registered.
 
@@ -215,13 +242,46 @@ Sizes and margins
 Window
 ~~~~~~
 
-The 32-frame window lasts 256 cycles at one frame every 8 cycles. A frame's first flit is written to the
-buffer 9 cycles before its trailer leaves ``phy_tx``. Its trailer reaches the partner 108 cycles later,
-the partner's ``expected`` moves in cycle 3, and the next trailer that the partner sends carries it,
-after at most 8 cycles of waiting and one of pipeline. That trailer takes another 108 cycles, and the
-local ``acked`` moves in its cycle 3. So the slot is free 240 cycles after its first write, and frame
-S+32 needs it 256 cycles after frame S at full rate: 16 cycles to spare, of which the framer's window
-decision takes one. At 113 cycles each way full rate still holds.
+The 32-frame window lasts 256 cycles at one frame every 8 cycles. The longest board link's flight of
+80 ns each way is 112 cycles at 714.2 ps. A frame's first flit is written to the buffer 9 cycles before
+its trailer leaves ``phy_tx``. Its trailer reaches the partner 112 cycles later, the partner's
+``expected`` moves in cycle 3, and the next trailer that the partner sends carries it, after at most 8
+cycles of waiting and one of pipeline. That trailer takes another 112 cycles, and the local ``acked``
+moves in its cycle 3. So the slot is free 248 cycles after its first write (9 + 112 + 3 + 9 + 112 + 3),
+and frame S+32 needs it 256 cycles after frame S at full rate. That leaves 8 cycles, of which the
+framer's window decision takes one, so 7 cycles remain. Release 1.2, with 108 cycles each way at
+740.7 ps, had the slot free after 240 cycles and 15 cycles left.
+
+A partner with no data to send carries the ACK in a control frame, whose trailer leaves 11 cycles after
+``expected`` moves (see Replay timeout), two cycles later than above. With traffic in one direction
+only, the slot is therefore free after 250 cycles and 5 cycles remain.
+
+Each cycle of flight added in each direction costs two of these cycles. By this count full rate holds
+up to 115 cycles each way with a saturated partner and up to 114 with an idle one, so the window's
+limit is 114 cycles each way. Earlier releases stated 113 cycles, a bound that holds but not the limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - One-way flight
+     - At 714.2 ps
+     - At 740.7 ps (release 1.2)
+   * - limit of 114 cycles
+     - 81.4 ns
+     - 84.4 ns
+   * - longest board link, 80 ns
+     - 112 cycles
+     - 108 cycles
+   * - margin of the 80 ns link to the limit
+     - 1.4 ns
+     - 4.4 ns
+
+The board's flight is fixed in nanoseconds and the window in cycles, so the faster clock shrinks the
+board's margin for full rate from 4.4 ns to 1.4 ns. The chip must keep every link's one-way flight, from
+``phy_tx`` to the partner's ``phy_rx`` and PHY latency included, within 114 cycles, which is 81.4 ns at
+714.2 ps. A longer flight still works up to the 146 cycles that the reset value of ``TIMEOUT`` covers,
+at a rate that the window limits.
 
 Replay timeout
 ~~~~~~~~~~~~~~
@@ -231,15 +291,15 @@ buffer address register takes a replay's first address (cycle 3 of the latency t
 is outstanding. It reads ``TIMEOUT`` that many cycles later, and in the next cycle the pointer loop
 starts a replay unless an ACK that moves ``acked`` is decoded in that same cycle. So at the reset value
 of 320 the ACK must move ``acked`` by the timer's cycle 322 at the latest. Counting from the timer's
-cycle 0, in a loss-free exchange:
+cycle 0, in a loss-free exchange with 112 cycles of flight each way:
 
 - A frame started with nothing outstanding has its first flit written in cycle 0. As in the window
-  count, its trailer leaves ``phy_tx`` in cycle 9, reaches the partner in cycle 117, and the partner's
-  ``expected`` moves in cycle 120.
+  count, its trailer leaves ``phy_tx`` in cycle 9, reaches the partner in cycle 121, and the partner's
+  ``expected`` moves in cycle 124.
 - A saturated partner has a trailer in its merge register every 8 cycles, so the first one that carries
-  the new ACK leaves by cycle 128. An idle partner raises a control frame in cycle 121, and its trailer
-  leaves in cycle 131, which is the later case.
-- That trailer reaches us in cycle 239, and ``acked`` moves in its cycle 3, cycle 242.
+  the new ACK leaves by cycle 132. An idle partner raises a control frame in cycle 125, and its trailer
+  leaves in cycle 135, which is the later case.
+- That trailer reaches us in cycle 247, and ``acked`` moves in its cycle 3, cycle 250.
 - When ``acked`` moves, the oldest frame still outstanding was started before that cycle, so its ACK
   comes no later than for a frame started with nothing outstanding.
 - After a replay start the first replayed flit leaves in cycle 4 (cycle 7 of the latency table), and its
@@ -257,23 +317,25 @@ cycle 0, in a loss-free exchange:
      - Margin at 320
    * - a frame started with nothing outstanding
      - 9
-     - 242
-     - 80
+     - 250
+     - 72
    * - ``acked`` moving
      - 9 or earlier
-     - 242 or earlier
-     - 80 or more
+     - 250 or earlier
+     - 72 or more
    * - a replay start, frame accepted
      - 11
-     - 244
-     - 78
+     - 252
+     - 70
    * - a replay start, frame a duplicate
      - 11
-     - 245
-     - 77
+     - 253
+     - 69
 
-The smallest ``TIMEOUT`` that never replays in a loss-free exchange is therefore 243, and the reset value
-of 320 leaves 77 cycles over the worst case, enough for a one-way flight of up to 146 cycles. Release 1.0
+The smallest ``TIMEOUT`` that never replays in a loss-free exchange is therefore 251, and the reset value
+of 320 leaves 69 cycles over the worst case. Each cycle of flight added in each direction costs two of
+them, so 320 covers a one-way flight of up to 146 cycles, which is 104.3 ns at 714.2 ps (108.1 ns at
+740.7 ps). With release 1.2's 108 cycles each way the same count gave 243 and 77 cycles. Release 1.0
 reset ``TIMEOUT`` to 512. The interface note gives the cycle of a timeout replay at the ports, and the
 testbench's ``errors`` and ``reset_link`` runs check it exactly after a lost NAK and a lost last ACK.
 
@@ -282,8 +344,96 @@ Throughput
 
 Seven payload flits in eight cycles give 125 frames per 1000 cycles on a saturated link. Control frames
 are sent only when no data frame is ready, so under saturation every trailer carries the ACK and the
-wire carries no control frames. The testbench's workload run measures the figure at the receive side
-with the 216-cycle round trip.
+wire carries no control frames. The window leaves 7 cycles at 112 cycles each way (see Window), so the
+224-cycle round trip does not lower the rate. The testbench's workload run measures the figure at the
+receive side. In run r43 it read 125.0 frames per 1000 cycles on the RTL at 714.2 ps with the 224-cycle
+round trip, and the same at 740.7 ps with release 1.2's 216 cycles.
+
+.. list-table:: Bandwidth per direction
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - At 1.40 GHz
+     - At 1.35 GHz (release 1.2)
+   * - raw, one link (64 bits a cycle)
+     - 89.6 Gb/s
+     - 86.4 Gb/s
+   * - payload, one link (7 of 8 flits)
+     - 78.4 Gb/s
+     - 75.6 Gb/s
+   * - raw, ten links
+     - 896 Gb/s
+     - 864 Gb/s
+   * - payload, ten links
+     - 784 Gb/s
+     - 756 Gb/s
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets are absolute and are the same as in release 1.2. Because they do not scale with the
+period, each takes a larger share of it at 1.40 GHz, and the time left inside the block (the period
+less the budget and the 22 ps setup uncertainty) shrinks by the whole 26.5 ps between 740.7 and
+714.2 ps.
+
+.. list-table:: Port budgets on ``clk_link`` (ps)
+   :header-rows: 1
+   :widths: 30 10 15 15 15 15
+
+   * - Ports
+     - Budget
+     - Share at 714.2
+     - Share at 740.7
+     - Left at 714.2
+     - Left at 740.7
+   * - PHY inputs
+     - 270
+     - 37.8%
+     - 36.5%
+     - 422.2
+     - 448.7
+   * - PHY outputs
+     - 260
+     - 36.4%
+     - 35.1%
+     - 432.2
+     - 458.7
+   * - fabric inputs
+     - 340
+     - 47.6%
+     - 45.9%
+     - 352.2
+     - 378.7
+   * - fabric outputs
+     - 360
+     - 50.4%
+     - 48.6%
+     - 332.2
+     - 358.7
+   * - trace bus inputs and outputs
+     - 300
+     - 42.0%
+     - 40.5%
+     - 392.2
+     - 418.7
+   * - barrier inputs and outputs
+     - 400
+     - 56.0%
+     - 54.0%
+     - 292.2
+     - 318.7
+   * - scan inputs and outputs of the ``clk_link`` chains
+     - 400
+     - 56.0%
+     - 54.0%
+     - 292.2
+     - 318.7
+
+The AHB ports keep 900 ps of the 2 ns ``clk_ahb`` period (45.0%, 1,078 ps left), and the scan ports of
+the ``clk_ahb`` chain 400 ps of it, at both grades. The barrier and scan ports keep the least time
+inside the block. The worst setup path of the trial at 714.2 ps was a fabric input, with its hold
+buffers and fan-out (+22.7 ps at global route, run r43).
 
 Port-path hold
 ~~~~~~~~~~~~~~
@@ -411,8 +561,9 @@ Replay read path
 
 The fakeram read takes 218 ps typical, and sign-off derates its typical-only view by 10%, to 240 ps. The
 merge register stands in the SRAM's pin channel, so the read data crosses only the channel and a 2:1
-select. Of the 718.7 ps left after the 22 ps uncertainty, that leaves about 450 ps for the select, the
-wire and the flop's setup. The address register also sits in the channel, driven by the pointer loop.
+select. A cycle of 714.2 ps leaves 692.2 ps after the 22 ps uncertainty, and the 240 ps read leaves
+about 450 ps of that for the select, the wire and the flop's setup (about 480 ps at release 1.2's
+740.7 ps). The address register also sits in the channel, driven by the pointer loop.
 
 Link count and outline
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -497,9 +648,9 @@ Power grid
 
 The via arrays between M6 and M9 use cut pitches that keep them inside the deck's V6 to V8 spacing.
 
-**Current.** The workload draws 130.5 mW in run r06, with 3 mW added to each SRAM's model as the
-specification's allowance: 186 mA on each rail at 0.7 V. The logic draws 3.3 uA/um2 on average, the
-north trace strip 4.4 uA/um2 (5.6 mW on its 1,850 um2), each SRAM 9.7 mA into its M4 pins. The SRAM
+**Current.** The workload draws 130.5 mW at 1.35 GHz in run r06, with 3 mW added to each SRAM's model
+as the specification's allowance: 186 mA on each rail at 0.7 V. The logic draws 3.3 uA/um2 on average,
+the north trace strip 4.4 uA/um2 (5.6 mW on its 1,850 um2), each SRAM 9.7 mA into its M4 pins. The SRAM
 figure rests on the typical-only SRAM model plus the allowance and is an estimate. The single largest
 loads are clock buffers of 30 to 43 uW, 40 to 60 uA each.
 
@@ -529,7 +680,9 @@ M5 2 mV, the rails 3 mV, and 3.6 mV left over.
 on VSS (run r10, against 27.7 and 25.2 mV for the r04 grid); the solved share of each layer group is
 within its allotment but M6 over the SRAMs (4.4 mV). The figure that signs the grid off is sign-off's
 IR check on the final layout: 10.6 mV (1.52%) on VDD and 11.1 mV (1.59%) on VSS on the r12 layout
-(run r13), within the 2.8% aim.
+(run r13), within the 2.8% aim. These runs were at 1.35 GHz. At 1.40 GHz the switching current rises by
+at most the ratio of the periods, 740.7 / 714.2 = 1.037, which would take those figures to at most
+11.0 mV (1.57%) on VDD and 11.5 mV (1.64%) on VSS, still within the aim.
 
 Scan
 ----
@@ -658,11 +811,12 @@ The testbench (``tb/``) is self-checking at the top level and was written from t
 an engineer who did not write the RTL. Its reference model of the link pair and the barrier is the
 scoreboard. The PHY side loops each link back through a channel model with CRC corruption and lost
 flits, or cross-connects link pairs. The longest board link's flight of 80 ns each way is rounded to the
-nearest cycle of the bench's clock (108 cycles at 740.7 ps). The channel keeps its contents across a link
-reset. Registers start at random in gate-level runs, so after power-up the bench judges no output of a
-clock domain before that domain's reset has acted (the fifth ``clk_link`` edge and the third ``clk_ahb``
-edge after the fall). From that edge until the release every output must hold its reset value, and after
-a later reset in mid-traffic every output is judged in every cycle.
+nearest cycle of the bench's clock (112 cycles at 714.2 ps, and 108 cycles at release 1.2's 740.7 ps).
+The channel keeps its contents across a link reset. Registers start at random in gate-level runs, so
+after power-up the bench judges no output of a clock domain before that domain's reset has acted (the
+fifth ``clk_link`` edge and the third ``clk_ahb`` edge after the fall). From that edge until the release
+every output must hold its reset value, and after a later reset in mid-traffic every output is judged in
+every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -671,7 +825,8 @@ a later reset in mid-traffic every output is judged in every cycle.
    * - Run
      - What it checks
    * - ``workload``
-     - every fabric source saturated with the 216-cycle round trip; prints ``frames_per_kcycle``
+     - every fabric source saturated with the 224-cycle round trip at 714.2 ps (216 cycles at 740.7 ps);
+       prints ``frames_per_kcycle``
    * - ``errors``
      - random CRC corruption and lost flits, a lost acknowledgment that makes a duplicate, counters; in
        release 1.1 also a lost NAK trailer and a lost last ACK, each replayed in exactly the cycle that
