@@ -68,7 +68,7 @@ check-flow-place: $(FLOW_DIR)/8_place.sum
 
 check-flow-route: $(FLOW_DIR)/13_finish.sum
 	PNR="$(PNR)" FLOW_DIR=$(FLOW_DIR) CHECK_SPEF=$(FLOW_DIR)/final.spef CHECK_ROUTED=1 \
-		scripts/check_flow.sh final build/ci/check_flow_route.log $(FLOW_DIR)/reports/eco_drc.rpt
+		scripts/check_flow.sh final build/ci/check_flow_route.log $(FLOW_DIR)/reports/eco_2_drc.rpt
 
 # A placed copy with a mirrored SRAM and a cell off VDD, and an SDC with a name that matches nothing and
 # the setup uncertainty raised past the slack, must fail on exactly those items.

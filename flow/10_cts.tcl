@@ -80,7 +80,44 @@ foreach {pattern offset_ss offset_ff tolerance reference} [concat {*}[read_skew_
         dict set asked $pattern $offset_ss
     }
 }
-for {set round 0} {$round < $cts_latency_rounds} {incr round} {
+
+# A group's mean is taken over tap_samples of its registers spread over it, and the next tree is asked
+# for what that mean missed. A tree passes when each group's mean is within 5 ps of its offset and
+# every one of its registers within the group's tolerance. The tree can build a group's latency on
+# some branches and half of it on others: the 1.40 GHz trial's stage (run r43) ended with the PHY
+# registers of links 5 to 9 at -51 to -57 ps and those of links 0 to 3 at -25 ps, while the sampled
+# mean of its last tree read -48.5 ps. If the last tree is not the best, the best one's latencies are
+# asked again.
+proc built_offsets {asked} {
+    forget_clock_mean
+    set mean [clock_mean func_SS]
+    set worst 0.0
+    set built {}
+    foreach {pattern offset_ss offset_ff tolerance reference} [concat {*}[read_skew_schedule]] {
+        if {$reference ne "mean"} {
+            continue
+        }
+        set pins [get_pins $pattern]
+        set offsets [lmap pin $pins {expr {[pin_latency $pin] - $mean}}]
+        set step [expr {max(1, [llength $pins] / $::tap_samples)}]
+        set samples {}
+        for {set index 0} {$index < [llength $offsets]} {incr index $step} {
+            lappend samples [lindex $offsets $index]
+        }
+        set group_mean [mean_of $samples]
+        set low [tcl::mathfunc::min {*}$offsets]
+        set high [tcl::mathfunc::max {*}$offsets]
+        puts [format "tree: %s asked %+.1f, built %+.1f (%+.1f to %+.1f) for %+.1f at SS" $pattern \
+            [dict get $asked $pattern] $group_mean $low $high $offset_ss]
+        set error [expr {max(abs($group_mean - $offset_ss) / ($::tap_aim * $::cts_latency_tolerance),
+            abs($low - $offset_ss) / $tolerance, abs($high - $offset_ss) / $tolerance)}]
+        set worst [expr {max($worst, $error)}]
+        dict set built $pattern $group_mean
+    }
+    return [list $worst $built]
+}
+
+proc ask_latencies {asked} {
     foreach mode {func shift} {
         set_mode $mode
         dict for {pattern latency} $asked {
@@ -88,29 +125,36 @@ for {set round 0} {$round < $cts_latency_rounds} {incr round} {
         }
     }
     set_mode func
+}
+
+set best_error 1e9
+for {set round 0} {$round < $cts_latency_rounds} {incr round} {
+    ask_latencies $asked
     build_clock_tree
     estimate_parasitics -placement
-    forget_clock_mean
-    set missed 0.0
-    foreach {pattern offset_ss offset_ff tolerance reference} [concat {*}[read_skew_schedule]] {
-        if {$reference ne "mean"} {
-            continue
-        }
-        set pins [get_pins $pattern]
-        set step [expr {max(1, [llength $pins] / $tap_samples)}]
-        set offsets {}
-        for {set index 0} {$index < [llength $pins]} {incr index $step} {
-            lappend offsets [expr {[pin_latency [lindex $pins $index]] - [clock_mean func_SS]}]
-        }
-        set built [mean_of $offsets]
-        puts [format "tree %d: %s asked %+.1f, built %+.1f for %+.1f at SS" $round $pattern \
-            [dict get $asked $pattern] $built $offset_ss]
-        set missed [expr {max($missed, abs($built - $offset_ss))}]
-        dict set asked $pattern [expr {[dict get $asked $pattern] + $offset_ss - $built}]
+    lassign [built_offsets $asked] error built
+    set last_round $round
+    puts [format "tree %d: worst group error %.2f of its allowance" $round $error]
+    if {$error < $best_error} {
+        set best_error $error
+        set best_asked $asked
+        set best_round $round
     }
-    if {$missed <= $tap_aim * $cts_latency_tolerance} {
+    if {$error <= 1.0} {
         break
     }
+    foreach {pattern offset_ss offset_ff tolerance reference} [concat {*}[read_skew_schedule]] {
+        if {$reference eq "mean"} {
+            dict set asked $pattern [expr {[dict get $asked $pattern] + $offset_ss - [dict get $built $pattern]}]
+        }
+    }
+}
+if {$error > 1.0 && $best_round != $last_round} {
+    ask_latencies $best_asked
+    build_clock_tree
+    estimate_parasitics -placement
+    lassign [built_offsets $best_asked] error built
+    puts [format "tree %d again: worst group error %.2f of its allowance" $best_round $error]
 }
 report_cts -out_file $build_dir/reports/10_cts.txt
 

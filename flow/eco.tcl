@@ -1,35 +1,16 @@
 source flow/common.tcl
 source flow/timing.tcl
-open_scenes 12_route
+if {![info exists eco_from]} {
+    set eco_from 12_route
+    set eco_stage eco
+}
+open_scenes $eco_from
 
-# SLOW-CORNER HOLD TARGET
-# Each mode is timed a second time at SS alone, with the hold uncertainty raised by eco_hold_target_ss,
-# so that the repair pads the ends that would keep less hold slack than that at SS, and only those. The
-# scenes are defined before the parasitics are read, which reach only the scenes that stand by then.
-set target_modes {}
-foreach {mode sdc} $modes {
-    set_mode ${mode}_ss_target
-    define_scene ${mode}_ss_target -mode ${mode}_ss_target -liberty $slow_libs
-    lappend target_modes ${mode}_ss_target $sdc
-}
-set_mode func
+# Hold is repaired only where it fails. Release 1.2 also padded the ends under a hold target at SS, for
+# slack goals that the 1.40 GHz grade does not set (207 hold buffers in run r38).
 use_layout_settings
-read_spef $build_dir/12_route.spef
+read_spef $build_dir/$eco_from.spef
 read_tree_constraints
-foreach {mode sdc} $target_modes {
-    set handle [open $sdc]
-    set text [read $handle]
-    close $handle
-    if {![regexp -line {^set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]$} $text -> hold_uncertainty]} {
-        error "$sdc sets no hold uncertainty on all clocks, which the slow-corner hold target raises"
-    }
-    read_sdc -mode $mode $sdc
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-    set_clock_uncertainty -hold [expr {$hold_uncertainty + $eco_hold_target_ss}] [all_clocks]
-}
-set_mode func
-set target_scenes [lmap {mode sdc} $target_modes {set mode}]
 
 set block [ord::get_db_block]
 
@@ -96,7 +77,7 @@ foreach net $retuned {
 
 set setup_misses 0
 set hold_misses 0
-foreach scene [concat $scenes $target_scenes] {
+foreach scene $scenes {
     if {[worst_slack -max -corner $scene] < $eco_setup_margin} {
         incr setup_misses
     }
@@ -143,20 +124,34 @@ if {$setup_misses + $hold_misses > 0} {
     puts "eco: $rerouted nets to route again"
 }
 # The nets of any marker that detailed routing left are routed again too.
-set marked [drop_marker_nets $build_dir/reports/12_route_drc.rpt]
+set marked [drop_marker_nets $build_dir/reports/${eco_from}_drc.rpt]
 puts "eco: $marked nets of router markers to route again"
 incr rerouted $marked
 global_route -end_incremental
 
-# eco_drc.rpt always describes the routing that the ECO leaves: without a route of its own it is the
-# detailed route's report.
+# UNWIRED NETS
+# Repair and the incremental session remove the wires of nets that they touch, also where a change is
+# taken back and the net keeps its pins (17 nets in run r49's second round, which routed nothing and
+# left them open). Every signal net of two pins or more without wires is routed.
+set unwired 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unwired
+    }
+}
+puts "eco: $unwired nets without wires"
+set rerouted [expr {max($rerouted, $unwired)}]
+
+# The stage's DRC report always describes the routing that it leaves: without a route of its own it is
+# the report of the stage before.
 set violations 0
 if {$rerouted == 0} {
-    file copy -force $build_dir/reports/12_route_drc.rpt $build_dir/reports/eco_drc.rpt
+    file copy -force $build_dir/reports/${eco_from}_drc.rpt $build_dir/reports/${eco_stage}_drc.rpt
 }
 if {$rerouted > 0} {
     detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-        -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+        -output_drc $build_dir/reports/${eco_stage}_drc.rpt -verbose 1
     set violations [detailed_route_num_drvs]
 }
 # MARKERS
@@ -164,29 +159,29 @@ if {$rerouted > 0} {
 # most.
 for {set round 0} {$violations > 0 && $round < $eco_marker_rounds} {incr round} {
     global_route -start_incremental
-    set marked [drop_marker_nets $build_dir/reports/eco_drc.rpt]
+    set marked [drop_marker_nets $build_dir/reports/${eco_stage}_drc.rpt]
     global_route -end_incremental
     puts "eco: marker round [expr {$round + 1}], $marked nets routed again"
     if {$marked == 0} {
         break
     }
     detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-        -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+        -output_drc $build_dir/reports/${eco_stage}_drc.rpt -verbose 1
     set violations [detailed_route_num_drvs]
 }
 
 # The database is saved ahead of extraction, which drops the router's patches.
-save_stage eco
-# eco.spef always holds the parasitics of the routing that the ECO leaves.
+save_stage $eco_stage
+# The stage's SPEF always holds the parasitics of the routing that it leaves.
 if {$setup_misses + $hold_misses + $rerouted > 0} {
-    extract_for_timing $build_dir/eco.spef
+    extract_for_timing $build_dir/$eco_stage.spef
     read_tree_constraints
 } else {
-    file copy -force $build_dir/12_route.spef $build_dir/eco.spef
+    file copy -force $build_dir/$eco_from.spef $build_dir/$eco_stage.spef
 }
 
-report_stage eco
-set summary [open $build_dir/reports/eco_summary.txt a]
+report_stage $eco_stage
+set summary [open $build_dir/reports/${eco_stage}_summary.txt a]
 puts $summary "scenes_missing_setup $setup_misses"
 puts $summary "scenes_missing_hold $hold_misses"
 puts $summary "taps_moved [llength $retuned]"

@@ -1,8 +1,8 @@
 source flow/common.tcl
 source flow/timing.tcl
-open_scenes eco
+open_scenes eco_2
 use_layout_settings
-read_spef $build_dir/eco.spef
+read_spef $build_dir/eco_2.spef
 read_tree_constraints
 
 # POWER RECOVERY BY THRESHOLD

@@ -10,7 +10,7 @@ VIEWS_DIR ?= $(FLOW_DIR)/views
 cts: $(FLOW_DIR)/10_cts.sum
 groute: $(FLOW_DIR)/11_groute.sum
 route: $(FLOW_DIR)/12_route.sum
-eco: $(FLOW_DIR)/eco.sum
+eco: $(FLOW_DIR)/eco_2.sum
 recover: $(FLOW_DIR)/recover.sum
 finish: $(FLOW_DIR)/13_finish.sum
 gds: $(FINAL_GDS)
@@ -23,12 +23,14 @@ $(eval $(call flow_stage,10_cts,8_place))
 $(eval $(call flow_stage,11_groute,10_cts))
 $(eval $(call flow_stage,12_route,11_groute))
 $(eval $(call flow_stage,eco,12_route))
-$(eval $(call flow_stage,recover,eco))
+$(eval $(call flow_stage,eco_2,eco))
+$(eval $(call flow_stage,recover,eco_2))
 $(eval $(call flow_stage,13_finish,recover))
 
-$(FLOW_DIR)/10_cts.odb $(FLOW_DIR)/11_groute.odb $(FLOW_DIR)/12_route.odb $(FLOW_DIR)/eco.odb \
+$(FLOW_DIR)/10_cts.odb $(FLOW_DIR)/11_groute.odb $(FLOW_DIR)/12_route.odb $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco_2.odb \
 	$(FLOW_DIR)/recover.odb $(FLOW_DIR)/13_finish.odb: $(ROUTE_COMMON) constraints/shift.sdc
 $(FLOW_DIR)/10_cts.odb: flow/skew_schedule.tsv flow/scan_restitch.tcl
+$(FLOW_DIR)/eco_2.odb: flow/eco.tcl
 
 $(FINAL_DEF): $(FLOW_DIR)/13_finish.sum
 

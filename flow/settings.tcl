@@ -223,8 +223,8 @@ set tap_rounds 4
 set tap_aim 0.5
 set hold_margin 5
 set cts_setup_margin 15
-# Trees built again at most this often until every port register group stands within tap_aim of its
-# tolerance at SS.
+# Trees built again at most this often until the mean of every port register group stands within tap_aim
+# of this tolerance at SS, and each register within its group's tolerance.
 set cts_latency_rounds 3
 set cts_latency_tolerance 10.0
 # Input ports get a slow buffer, which pays part of the hold that their zero minimum delay asks for.
@@ -263,16 +263,12 @@ foreach vt {R L SL} {
 # below about 7 ps and added 1,610 buffers to run r29's layout; just under 0 it met hold on the same
 # database with one buffer and two resized cells, leaving +2.6 ps at FF (run r32), and the flow's
 # extraction reads hold within 0.2 ps of sign-off's (runs r24 and r25).
-# Setup is repaired where it misses this margin, in ps: the release goal on setup at SS (+24.6 ps), less
-# the 2.6 ps by which the flow read the worst port path under sign-off (run r33), plus 1 ps.
-set eco_setup_margin 23
+# Setup is repaired where it misses this margin, in ps: the largest difference seen between the flow's
+# and sign-off's reading of the worst port path (2.6 ps, run r33), plus 1 ps. The 1.40 GHz grade asks
+# for setup at 0 or better and sets no slack goal of its own (release 1.2's margin of 23 ps served its
+# goal of +24.6 ps at SS).
+set eco_setup_margin 3.6
 set eco_hold_margin -0.001
-# Release 1.2's goals keep hold slack at SS within 5 ps of the baseline's +21.2 ps (sign-off, run r25),
-# which the repair of failing ends alone left at +6.0 ps (run r33, 146 ends under the goal in shift, 68
-# in func, most of them trace inputs to first-stage registers late in their group). The routed stage
-# pads the ends under this target at SS, in ps, 1.8 ps above the goal for the flow's difference from
-# sign-off.
-set eco_hold_target_ss 18.0
 # Early taps further than this from their offset on extracted wires are fed anew.
 set eco_tap_tolerance 15.0
 # Rounds of routing again the nets of markers that the ECO's route leaves.
@@ -280,17 +276,18 @@ set eco_marker_rounds 3
 
 # POWER RECOVERY
 # On the routed layout, LVT and SLVT cells outside the clock network go to RVT, or from SLVT to LVT, one
-# at a time where every path through them keeps at least this much setup slack, in ps: the release goal
-# on setup at SS (+24.6 ps) plus 1.4 ps, since sign-off read port paths up to 0.8 ps under the flow
-# (run r35).
-set recover_setup_floor 26.0
+# at a time where every path through them keeps at least this much setup slack, in ps: the routed
+# stage's margin (3.6 ps) plus the 1.4 ps that release 1.2's floor kept over its goal, since sign-off
+# read port paths up to 0.8 ps under the flow (run r35) and a swap moves its neighbours' slews. Release
+# 1.2 kept 26 ps here for its goal of +24.6 ps.
+set recover_setup_floor 5.0
 # After the cells are taken one at a time, each scene keeps this much setup slack, in ps, or what it had
-# if less: release 1.2's goals (the baseline's slack less 5 ps, sign-off run r25) plus 1.5 ps, and plus
-# 3 ps at func FF, where the flow read the worst path 1.8 ps above sign-off (run r35).
-set recover_scene_floors {func_SS 26.0 func_FF 168.0 shift_SS 3139.7 shift_FF 3568.9}
-# Hold floors, in ps: the routed stage's target at SS less 1 ps, and the release goal at FF (+1.8 ps)
-# plus 1 ps. A register's swap moves the clock of the registers beside it on its clock net.
-set recover_hold_floors {func_SS 17.0 func_FF 2.8 shift_SS 17.0 shift_FF 2.8}
+# if less: the path floor in every scene, since the grade's goal is setup at 0 or better everywhere.
+set recover_scene_floors {func_SS 5.0 func_FF 5.0 shift_SS 5.0 shift_FF 5.0}
+# Hold floors, in ps: 1 ps in every scene, for the grade's goal of hold at 0 or better, since the flow's
+# extraction reads hold within 0.2 ps of sign-off's (runs r24 and r25). A register's swap moves the clock
+# of the registers beside it on its clock net.
+set recover_hold_floors {func_SS 1.0 func_FF 1.0 shift_SS 1.0 shift_FF 1.0}
 # Passes of the final check, which takes changed cells back from paths under the floor.
 set recover_passes 10
 # A scene meets its floor within this many ps. Swaps two nets away from a path still move it through its
