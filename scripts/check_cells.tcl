@@ -14,8 +14,8 @@ proc result {item ok detail} {
 # The specification's limits, in percent.
 set hold_limit 7.0
 set slvt_limit 28.0
-# Release 1.2's goal for hold buffers, reported beside the limit. A missed goal is printed as missed
-# and fails nothing, since the specification's limit is the pass mark.
+# The release goal for hold buffers, in percent of cell area (releases 1.2 and 1.3; the sign-off
+# configuration states it beside its own goals). From release 1.3 a missed goal fails the check.
 set hold_goal 2.0
 
 read_db $::env(CHECK_DB)
@@ -64,8 +64,8 @@ set hold_pct [expr {100.0 * $hold_area / $area}]
 result hold_buffers [expr {$hold_pct < $hold_limit}] \
     [format "%.2f%% of cell area, limit under %.0f%% (%d cells named %s<number>, %.1f of %.1f um2; %d other delay cells)" \
         $hold_pct $hold_limit $hold $::env(CHECK_HOLD_PREFIX) $hold_area $area $other_delay_cells]
-puts [format "GOAL hold_buffers %.2f%% of cell area, goal at most %.1f%%: %s" $hold_pct $hold_goal \
-    [expr {$hold_pct <= $hold_goal ? "met" : "missed"}]]
+result hold_buffer_goal [expr {$hold_pct <= $hold_goal}] \
+    [format "%.2f%% of cell area, goal at most %.1f%%" $hold_pct $hold_goal]
 
 # THRESHOLD MIX
 set slvt_pct [expr {100.0 * $slvt / $cells}]
