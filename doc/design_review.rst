@@ -202,3 +202,56 @@ that covers each.
        them all. Hold repair meets the launched paths that go short.
      - functional class in the hold buffer table of the run record
 
+Release 1.3 (1.40 GHz grade)
+----------------------------
+
+The grade changes no architecture. These findings came from working the plan's sizes at 714.2 ps and
+from the first layouts at that period (runs r43, r47 and r49).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The clock-tree stage judged each port register group by the mean of eight sampled registers. The
+       trial's stage ended with the PHY registers of links 0 to 3 at -25 ps and those of links 5 to 9
+       at -51 to -57 ps, while the sampled mean read -48.5 ps, so half the group missed its -50 ps.
+     - medium
+     - Every register of a group is measured after each tree, and a tree passes only when each one
+       stands within the group's tolerance. If the last tree is not the best, the best one is built again.
+     - the clock-tree stage log; ``make check-clock-tree`` on the routed layout (SS and FF); sign-off's
+       offsets
+   * - G2
+     - The routed stage's repair was judged before its new wires were extracted. Run r47 ended with a scan
+       link at -1.9 ps of hold at FF in ``shift`` after the one round.
+     - medium
+     - A second round repairs what the first leaves, on its database and parasitics.
+     - the routed stage's two summaries; hold in the whole sign-off
+   * - G3
+     - A repair that tries a change and takes it back still removes the net's wires. Run r49's second
+       round routed nothing, and extraction found 17 open nets.
+     - high
+     - The routed stage routes every signal net of two or more pins that has no wires.
+     - the flow gate for unrouted nets in CI; LVS in the whole sign-off
+   * - G4
+     - The plan stated full rate up to 113 cycles of flight each way. The count gives 114 with an idle
+       partner and 115 with a saturated one, and at 1.40 GHz the 80 ns link leaves 1.4 ns, not 3.7 ns.
+     - low
+     - The specification's window section gives the limit, 114 cycles (81.4 ns), and what the chip
+       must keep within it.
+     - ``workload`` at the 112-cycle flight (125 frames per 1000 cycles)
+   * - G5
+     - The interface note says that a timeout cannot fall in a replay because the smallest useful
+       ``TIMEOUT`` exceeds a window of frames. The smallest useful value is 251 cycles at 1.40 GHz (243
+       at 1.35 GHz), under the 256 cycles of a 32-frame replay. In a loss-free exchange the first
+       replayed frame's ACK restarts the timer first. With that frame lost, a ``TIMEOUT`` shorter than
+       the replay lets the timer expire during it. The reset value of 320 is longer than any replay.
+     - low
+     - None in this release. The note's reason is wrong, and the row stands until a testbench run puts
+       a timeout inside a replay.
+     - not covered
