@@ -62,7 +62,7 @@ signoff: $(FINAL_GDS) views
 # FLOW GATES
 # The placed and the routed design against the CI gates: unconstrained endpoints, names in the SDC that
 # match nothing, illegal macros, supplies, slack, unrouted nets and router DRC markers. A failed item
-# passes only when signoff/pending lists it.
+# passes only when tb/pending lists it for that stage.
 check-flow-place: $(FLOW_DIR)/8_place.sum
 	PNR="$(PNR)" FLOW_DIR=$(FLOW_DIR) scripts/check_flow.sh 8_place build/ci/check_flow_place.log
 

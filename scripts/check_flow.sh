@@ -4,7 +4,7 @@ set -u
 stage=$1
 log=$2
 drc_report=${3:-}
-pending=signoff/pending
+pending=tb/pending
 
 mkdir -p "$(dirname "$log")"
 CHECK_STAGE=$stage $PNR scripts/check_flow.tcl > "$log" 2>&1
@@ -25,7 +25,8 @@ if [ -n "$drc_report" ]; then
 fi
 
 # VERDICT
-# A failed item passes the gate only when signoff/pending lists it as flow-ITEM.
+# A failed item passes the gate only when tb/pending lists it as flow-STAGE-ITEM, so that a row for the
+# placed design does not cover the routed one.
 failed=0
 expected="unconstrained setup-slack macros supplies grid-VDD grid-VSS unmatched-sdc"
 for name in $expected; do
@@ -35,8 +36,8 @@ while read -r _ name verdict detail; do
     [ -z "$name" ] && continue
     if [ "$verdict" = PASS ]; then
         echo "PASS flow-$name: $detail"
-    elif [ -f "$pending" ] && grep -q "^flow-$name[[:space:]]" "$pending"; then
-        echo "OPEN flow-$name: $detail (listed in signoff/pending)"
+    elif [ -f "$pending" ] && grep -q "^flow-$stage-$name[[:space:]]" "$pending"; then
+        echo "OPEN flow-$name: $detail (listed in tb/pending as flow-$stage-$name)"
     else
         echo "FAIL flow-$name: $detail"
         failed=1
