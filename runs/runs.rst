@@ -433,7 +433,52 @@ rows marked sign-off, which come from ``signoff run``.
      - 
      - 0 (router)
      - 18 passed, 0 failed; layout identical to r38's
+   * - r47
+     - first layout at 714.2 ps, release 1.2's tree stage, one routed round
+     - GDS
+     - +4.2
+     - 0
+     - -1.9 (FF, shift)
+     - 40
+     - 0 (router)
+     - hold missed after the routed round; record r47 to r49
+   * - r49
+     - tree judged and corrected on every register
+     - routed stage
+     - -27.6 (routed)
+     - -158.9
+     - -3.2
+     - 44
+     - 
+     - setup not closed; second round left 17 nets open
+   * - r50
+     - the grade's flow as released (two routed rounds, unwired nets routed)
+     - GDS
+     - +4.2
+     - 0
+     - +4.1 (FF)
+     - 40
+     - 0 (router)
+     - 3,660 hold buffers (1.83%), SLVT 4.38%
+   * - r51
+     - release 1.3: ``make signoff`` with ``--record`` on a clean clone of 8b4e76c (59 min)
+     - GDS, views, sign-off
+     - +4.8 (sign-off)
+     - 0
+     - +0.8 (FF, sign-off)
+     - 
+     - 0
+     - SIGNOFF PASS: 28 passed; 131.42 mW; layout identical to r50's
+   * - r53
+     - CI on a clean clone of 0781a17 (13 minutes, alone)
+     - GDS
+     - +4.2
+     - 0
+     - +4.1 (FF)
+     - 
+     - 0 (router)
+     - 18 passed, 0 failed
 
 Run r05 is sign-off's function checks, ``--only lock,design,bench,mutants,coverage``. The picture
-``layout.png`` (routed, r38) is drawn by ``flow/picture_readme.py`` and ``placed.png`` (r03) is the
+``layout.png`` (routed, r51) is drawn by ``flow/picture_readme.py`` and ``placed.png`` (r03) is the
 flow's placed picture, both copied by ``make run-pictures``.
