@@ -3,11 +3,17 @@ set job $::env(READBACK_JOB)
 set views_dir [from_environment VIEWS_DIR $build_dir/views]
 set readback_dir [from_environment READBACK_DIR $build_dir/readback]
 set flat_dir [from_environment READBACK_FLAT $readback_dir]
+set model_file [from_environment READBACK_MODEL ""]
+set measure_only [from_environment READBACK_MEASURE 0]
 file mkdir $readback_dir
 if {![regexp {^(flat|top)_(\w+)$} $job -> side corner] || ![dict exists $view_corners $corner]} {
     error "READBACK_JOB is $job: flat_ or top_ with a corner of [dict keys $view_corners]"
 }
 set chip_sdc $views_dir/sorella_llr_func.sdc
+
+# The model may read a port at most 2 ps faster than the flat netlist, so that the chip can spend its
+# budgets whole. Either way, no port may differ by more than the tolerance in flow/settings.tcl.
+set readback_optimism 2.0
 
 # CHIP CONSTRAINTS AT ONE CORNER
 # The chip SDC states its budgets against the block's clocks and the mean register arrival in a
@@ -206,17 +212,23 @@ proc write_top {file} {
 }
 
 # COMPARISON
-# Model minus flat for each port, setup and hold. A port that one side times and the other doesn't fails.
+# Model minus flat for each port, setup and hold. A positive difference is optimistic: the model gives
+# the chip more slack than the block has. A port that one side times and the other doesn't fails, as
+# does a difference beyond the tolerance either way or an optimistic one beyond the optimism limit.
 # The exempt ports are printed only.
 proc port_group {name} {
     regsub {\[\d+\]$} $name "" group
     return $group
 }
 
-proc compare {model flat tolerance} {
+proc compare {model flat tolerance optimism} {
     set failures {}
     set counts {compared 0 exempt 0 untimed 0}
-    set worst {setup {0 ""} hold {0 ""}}
+    set worst {}
+    foreach check {setup hold} {
+        dict set worst $check optimistic {0 none}
+        dict set worst $check pessimistic {0 none}
+    }
     set groups {}
     dict for {name values} $flat {
         if {![dict exists $model $name]} {
@@ -245,11 +257,15 @@ proc compare {model flat tolerance} {
             }
             set difference [expr {$model_slack - $flat_slack}]
             if {abs($difference) > $tolerance} {
-                lappend failures [format "FAIL %s %s: model %.2f ps, flat %.2f ps, difference %+.2f ps" \
+                lappend failures [format "FAIL %s %s: model %.2f ps, flat %.2f ps, difference %+.2f ps beyond the tolerance" \
+                    $name $check $model_slack $flat_slack $difference]
+            } elseif {$difference > $optimism} {
+                lappend failures [format "FAIL %s %s: model %.2f ps, flat %.2f ps, difference %+.2f ps optimistic" \
                     $name $check $model_slack $flat_slack $difference]
             }
-            if {abs($difference) > abs([lindex [dict get $worst $check] 0])} {
-                dict set worst $check [list $difference $name]
+            set side [expr {$difference > 0 ? "optimistic" : "pessimistic"}]
+            if {abs($difference) > abs([lindex [dict get $worst $check $side] 0])} {
+                dict set worst $check $side [list $difference $name]
             }
             foreach {key value} [list ${check}_model $model_slack ${check}_flat $flat_slack] {
                 if {![dict exists $groups $group $key] || $value < [dict get $groups $group $key]} {
@@ -313,7 +329,10 @@ if {$side eq "flat"} {
     foreach lib $libs {
         read_liberty $lib
     }
-    read_liberty $views_dir/${top}_$corner.lib
+    if {$model_file eq ""} {
+        set model_file $views_dir/${top}_$corner.lib
+    }
+    read_liberty $model_file
     write_top $readback_dir/${top}_chip.v
     read_verilog $readback_dir/${top}_chip.v
     link_design ${top}_chip
@@ -325,20 +344,33 @@ if {$side eq "flat"} {
     if {![file exists $flat_file]} {
         error "no flat port slacks in $flat_file: run the flat side first"
     }
+    if {$measure_only} {
+        # The timer's own model is measured for its margins (flow/model_margins.py), not judged.
+        set handle [open $readback_dir/exempt.txt w]
+        puts $handle [join $readback_exempt \n]
+        close $handle
+        puts [format "readback %s: measured %s, %.1f s" $job $model_file [expr {([clock milliseconds] - $start) / 1000.0}]]
+        exit 0
+    }
     lassign [compare [read_port_slacks $readback_dir/top_$corner.tsv] [read_port_slacks $flat_file] \
-        $readback_tolerance] failures worst groups counts
+        $readback_tolerance $readback_optimism] failures worst groups counts
     set failures [concat [standalone_failures] $failures]
     group_table $groups $readback_dir/compare_$corner.tsv
     foreach line [lrange $failures 0 49] {
         puts $line
     }
     if {[llength $failures] > 50} {
-        puts "FAIL [expr {[llength $failures] - 50}] more ports beyond the tolerance"
+        puts "FAIL [expr {[llength $failures] - 50}] more ports beyond the limits"
     }
-    lassign [dict get $worst setup] setup_difference setup_port
-    lassign [dict get $worst hold] hold_difference hold_port
-    puts [format "model %s: %d ports compared, %d exempt, %d untimed on both sides, worst setup difference %+.2f ps (%s), worst hold difference %+.2f ps (%s), tolerance %.1f ps, %s" \
-        $corner {*}[dict values $counts] $setup_difference $setup_port $hold_difference $hold_port $readback_tolerance \
+    set worst_words {}
+    foreach check {setup hold} {
+        foreach direction {optimistic pessimistic} {
+            lassign [dict get $worst $check $direction] difference port
+            lappend worst_words [format "%s %s %+.2f ps (%s)" $check $direction $difference $port]
+        }
+    }
+    puts [format "model %s: %d ports compared, %d exempt, %d untimed on both sides, worst %s, limits %.1f ps optimistic and %.1f ps either way, %s" \
+        $corner {*}[dict values $counts] [join $worst_words ", "] $readback_optimism $readback_tolerance \
         [expr {[llength $failures] ? "FAIL" : "PASS"}]]
 }
 puts [format "readback %s: %.1f s" $job [expr {([clock milliseconds] - $start) / 1000.0}]]

@@ -5,7 +5,7 @@ FINAL_GDS := $(FLOW_DIR)/final.gds
 VIEWS_FROM ?= $(FLOW_DIR)
 VIEWS_DIR ?= $(FLOW_DIR)/views
 
-.PHONY: cts groute route eco recover finish gds views readback readback-bad picture-final picture-readme
+.PHONY: cts groute route eco recover finish gds views view-margins readback readback-bad picture-final picture-readme
 
 cts: $(FLOW_DIR)/10_cts.sum
 groute: $(FLOW_DIR)/11_groute.sum
@@ -57,8 +57,8 @@ VIEWS_LAYOUT := $(addprefix $(VIEWS_FROM)/,final.odb final.spef final.v final.gd
 endif
 export VIEWS_FROM VIEWS_DIR
 
-$(VIEWS_DIR)/views.sum: $(VIEWS_LAYOUT) flow/views.tcl $(FLOW_COMMON) $(ROUTE_COMMON) \
-		constraints/func.sdc constraints/shift.sdc
+$(VIEWS_DIR)/views.sum: $(VIEWS_LAYOUT) flow/views.tcl flow/readback.tcl flow/model_margins.py $(FLOW_COMMON) \
+		$(ROUTE_COMMON) constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(VIEWS_DIR) $(FLOW_DIR)/logs
 	for job in $(VIEW_JOBS); do \
 		start=$$(date +%s); \
@@ -66,15 +66,37 @@ $(VIEWS_DIR)/views.sum: $(VIEWS_LAYOUT) flow/views.tcl $(FLOW_COMMON) $(ROUTE_CO
 			|| { tail -20 $(FLOW_DIR)/logs/views_$$job.log; exit 1; }; \
 		echo "views $$job: $$(( $$(date +%s) - start )) s"; \
 	done
+	$(MAKE) --no-print-directory view-margins
 	cd $(VIEWS_DIR) && sha256sum *.lib *.lef *.v *.spef *.sdc *.gds > views.sum
 
+# MODEL MARGINS
+# Each corner's model from the timer is read back against the flat netlist, and flow/model_margins.py
+# writes the view with the difference of each port that the model reads fast.
+MEASURE_DIR := $(FLOW_DIR)/views_work/measure
+
+view-margins:
+	@mkdir -p $(MEASURE_DIR)
+	for corner in $(VIEW_CORNERS); do \
+		start=$$(date +%s); \
+		for side in flat top; do \
+			READBACK_JOB=$${side}_$$corner READBACK_DIR=$(MEASURE_DIR) READBACK_FLAT=$(MEASURE_DIR) READBACK_MEASURE=1 \
+				READBACK_MODEL=$(FLOW_DIR)/views_work/sorella_llr_$${corner}_timer.lib \
+				$(PNR) flow/readback.tcl > $(FLOW_DIR)/logs/views_measure_$${side}_$$corner.log 2>&1 \
+				|| { tail -20 $(FLOW_DIR)/logs/views_measure_$${side}_$$corner.log; exit 1; }; \
+		done; \
+		python3 flow/model_margins.py $(FLOW_DIR)/views_work/sorella_llr_$${corner}_timer.lib \
+			$(MEASURE_DIR)/flat_$$corner.tsv $(MEASURE_DIR)/top_$$corner.tsv $(MEASURE_DIR)/exempt.txt \
+			$(VIEWS_DIR)/sorella_llr_$$corner.lib $(MEASURE_DIR)/margins_$$corner.tsv || exit 1; \
+		echo "views margins $$corner: $$(( $$(date +%s) - start )) s"; \
+	done
+
 # READ-BACK
-# A one-instance top reads the LEF and each corner's Liberty, and its port timing at SS and FF must
+# A one-instance top reads the LEF and each corner's Liberty, and its port timing at SS, TT and FF must
 # match the flat routed netlist with its SPEF within the tolerance in flow/settings.tcl. KLayout then
 # reads the LEF and the GDS into one layout, whose pins and outline must agree. READBACK_CORNERS and
 # READBACK_FLAT (a folder with the flat sessions' tables) serve the bad case.
 READBACK_DIR ?= $(FLOW_DIR)/readback
-READBACK_CORNERS ?= SS FF
+READBACK_CORNERS ?= SS TT FF
 READBACK_FLAT ?= $(READBACK_DIR)
 READBACK_LEF ?= $(VIEWS_DIR)/sorella_llr.lef
 READBACK_NEEDS ?= $(VIEWS_DIR)/views.sum

@@ -137,7 +137,10 @@ if {[dict exists $view_corners $job]} {
     set ::clock_tree_built 1
     read_sdc [undriven_sdc]
     set_propagated_clock [all_clocks]
-    write_timing_model -library_name sorella_llr_$job $views_dir/sorella_llr_$job.lib
+    # The timer's model leaves out a full adder's arc from CON to SN and reads a long input wire as its
+    # capacitance alone, so flow/model_margins.py writes the view from this copy with the measured
+    # margin of each port that the model reads fast.
+    write_timing_model -library_name sorella_llr_$job $work_dir/sorella_llr_${job}_timer.lib
 } elseif {[regexp {^arrival_(func|shift)_(\w+)$} $job -> mode corner] && [dict exists $view_corners $corner]} {
     # MEAN CLOCK ARRIVAL
     # One corner a session, with the mode's constraints as signed off, driving cells included.

@@ -1,6 +1,7 @@
 # BROKEN VIEWS
-# Copies of the SS Liberty without the setup arc of phy_rx_valid[3], and of the LEF with the pin
-# fab_rx_data[5] moved 1.728 um along its edge, written over the links in the bad views folder.
+# Copies of the SS Liberty without the setup arc of phy_rx_valid[3] and with the setup constraints of
+# fab_tx_data[100] 5 ps lower, which is optimistic but within the tolerance, and of the LEF with the
+# pin fab_rx_data[5] moved 1.728 um along its edge, written over the links in the bad views folder.
 lassign $argv good bad
 
 proc matching_brace {text open} {
@@ -37,8 +38,34 @@ if {$pin < 0 || $arc < 0 || $group < $pin || $arc > [matching_brace $liberty [st
     error "no setup arc on phy_rx_valid\[3\] in $good/sorella_llr_SS.lib"
 }
 set end [matching_brace $liberty [string first "\{" $liberty $group]]
-replace_file $bad/sorella_llr_SS.lib [string replace $liberty $group $end ""]
+set liberty [string replace $liberty $group $end ""]
 puts "removed the setup arc of phy_rx_valid\[3\]: [expr {$end - $group + 1}] characters"
+
+set pin [string first {pin("fab_tx_data[100]") } $liberty]
+set arc [string first {timing_type : setup_rising;} $liberty $pin]
+set group [string last {timing() } $liberty $arc]
+set pin_end [matching_brace $liberty [string first "\{" $liberty $pin]]
+if {$pin < 0 || $arc < 0 || $group < $pin || $arc > $pin_end} {
+    error "no setup arc on fab_tx_data\[100\] in $good/sorella_llr_SS.lib"
+}
+set end [matching_brace $liberty [string first "\{" $liberty $group]]
+set arc_text [string range $liberty $group $end]
+set lowered ""
+set at 0
+foreach {whole} [regexp -all -inline -indices {values\([^)]*\)} $arc_text] {
+    lassign $whole first last
+    set table [string range $arc_text $first $last]
+    regsub -all {\-?[0-9]+\.?[0-9]*} $table {[format %.2f [expr {\0 - 5.0}]]} table
+    append lowered [string range $arc_text $at [expr {$first - 1}]] [subst -novariables -nobackslashes $table]
+    set at [expr {$last + 1}]
+}
+append lowered [string range $arc_text $at end]
+if {$at == 0} {
+    error "no constraint table in the setup arc of fab_tx_data\[100\]"
+}
+set liberty [string replace $liberty $group $end $lowered]
+replace_file $bad/sorella_llr_SS.lib $liberty
+puts "lowered the setup constraints of fab_tx_data\[100\] by 5 ps"
 
 # LEF
 set handle [open $good/sorella_llr.lef]
