@@ -5,7 +5,7 @@ FINAL_GDS := $(FLOW_DIR)/final.gds
 VIEWS_FROM ?= $(FLOW_DIR)
 VIEWS_DIR ?= $(FLOW_DIR)/views
 
-.PHONY: cts groute route eco recover finish gds views view-margins readback readback-bad picture-final picture-readme
+.PHONY: cts groute route eco recover finish gds views view-margins model-probe readback readback-bad picture-final picture-readme
 
 cts: $(FLOW_DIR)/10_cts.sum
 groute: $(FLOW_DIR)/11_groute.sum
@@ -89,6 +89,18 @@ view-margins:
 			$(VIEWS_DIR)/sorella_llr_$$corner.lib $(MEASURE_DIR)/margins_$$corner.tsv || exit 1; \
 		echo "views margins $$corner: $$(( $$(date +%s) - start )) s"; \
 	done
+
+# One full adder with its CON output loaded, timed flat, flat without its CON to SN arc, and through the
+# timer's model of it, which shows the arc that the model leaves out.
+model-probe:
+	@mkdir -p build/checks/model_probe
+	for side in flat model; do \
+		PROBE_SIDE=$$side $(PNR) scripts/model_probe.tcl > build/checks/model_probe/$$side.log 2>&1 \
+			|| { tail -5 build/checks/model_probe/$$side.log; exit 1; }; \
+	done
+	@grep -h "setup slack\|without" build/checks/model_probe/flat.log build/checks/model_probe/model.log
+	@test $$(cat build/checks/model_probe/flat.log build/checks/model_probe/model.log | grep -c "setup slack\|without") -eq 3 \
+		|| { echo "FAIL model-probe: the probe did not print its three slack lines"; exit 1; }
 
 # READ-BACK
 # A one-instance top reads the LEF and each corner's Liberty, and its port timing at SS, TT and FF must
