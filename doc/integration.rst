@@ -28,7 +28,8 @@ routed database ``build/flow/final.odb`` (or copied from the files beside it) an
    * - Liberty
      - ``sorella_llr_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing models, each written in a session with only its corner loaded and from constraints
-       without the driving cells, so that no corner's delays leak into another's view
+       without the driving cells, so that no corner's delays leak into another's view. From release
+       1.3.1 each carries a margin on the ports that the timer's model reads fast (Timing model).
    * - netlist
      - ``sorella_llr.v``
      - the routed netlist with the scan chains
@@ -46,22 +47,158 @@ routed database ``build/flow/final.odb`` (or copied from the files beside it) an
        note explains each
 
 ``make readback`` reads the views back as the chip would: a one-instance top on the LEF and each
-Liberty, with the ports driven and loaded as in the chip SDC, is timed at SS and at FF against the flat
-routed netlist with its SPEF, port by port, and KLayout reads the LEF and the GDS into one layout and
-compares their pins and outline. The model's port slacks must stay within 12 ps of the flat ones.
+Liberty, with the ports driven and loaded as in the chip SDC, is timed at SS, TT and FF against the
+flat routed netlist with its SPEF, port by port, and KLayout reads the LEF and the GDS into one layout
+and compares their pins and outline. A port fails when the model reads its slack more than 2.0 ps above
+the flat one (optimistic), or more than 12 ps off either way, and the worst optimistic and pessimistic
+differences are reported apart. Up to release 1.3 the read-back ran at SS and FF and held only the
+12 ps either way.
+
+Timing model
+~~~~~~~~~~~~
+
+The timer writes the block's model without the kit's full-adder arc from CON to SN (the SN output of
+``FAx1`` has an arc from the cell's own output CON), so a port whose worst path runs through that arc
+reads fast. A one-cell probe (``make model-probe``, one ``FAx1`` with its CON loaded by three inverters
+and feeding a flop) reads its input 18.1 ps optimistic through the model, within 2.8 ps of the flat
+netlist with that arc disabled, so the arc is lost where the model is written (run r54). Short hold
+paths through a long wire from the pin read fast as well, because the model stands for the resistive
+wire with a pin capacitance. Eleven scan inputs (``scan_in[2]`` to ``[5]`` and ``[14]`` to ``[20]``) read
+up to 3.24 ps fast in hold at SS, and six of ``fab_tx_data[268]`` to ``[286]`` up to 2.02 ps (run r54).
+Giving the adder's direct arcs the delay through CON in the session that writes the model was honoured
+on the probe, but the model came out 6.6 ps pessimistic, each adder would need its own delay in
+context, and the wire cause would stay, so it was not taken.
+
+Sign-off's timer reads the kit's full adder the same way: it drops the CON to SN arc as it reads the
+library, and no path in its reports passes through CON. The flow's timer keeps the arc, and on release
+1.3's routed layout it gives +4.2 ps of setup at ``func`` SS against sign-off's +4.8 ps (runs r54 and
+r55), so the block meets setup with the arc counted. The routed-design gate in CI times the layout with
+the flow's timer.
+
+From release 1.3.1 ``make views`` first reads each corner's model from the timer back against the flat
+netlist, as the read-back does, and then writes the view with the measured difference of every port that
+the model reads more than 0.5 ps fast, carried on that port's arcs. An input's setup or hold constraint
+rises by it. An output's late clock-to-output delay rises by it for setup, and its early one falls by it
+for hold. A comment at the head of each Liberty lists these ports with the check and the margin in ps.
+On release 1.3's layout the margins are these:
+
+.. list-table:: Port margins in the models (ps, run r54)
+   :header-rows: 1
+   :widths: 10 14 42 34
+
+   * - Corner
+     - Port checks
+     - Setup
+     - Hold
+   * - SS
+     - 20
+     - ``fab_tx_valid[9]`` 12.00, ``[0]`` 3.63, ``[4]`` 1.42
+     - 0.74 to 3.24 on the eleven ``scan_in`` and six ``fab_tx_data`` ports
+   * - TT
+     - 20
+     - ``fab_tx_valid[9]`` 7.93, ``[0]`` 4.57, ``[4]`` 1.81
+     - 0.72 to 3.14 on the same ports
+   * - FF
+     - 21
+     - ``fab_tx_valid[9]`` 5.97, ``[0]`` 3.80, ``[3]`` 3.29, ``[4]`` 2.47
+     - 0.54 to 2.86 on the same ports
+
+With the margins the read-back passes at every corner. It compares 3,774 ports at each corner and
+exempts the two resets (below).
+
+.. list-table:: Worst differences, model less flat, with the margins (ps, run r54)
+   :header-rows: 1
+
+   * - Corner
+     - Setup, optimistic
+     - Setup, pessimistic
+     - Hold, optimistic
+     - Hold, pessimistic
+   * - SS
+     - +0.19 (``bar_close``)
+     - -3.09 (``scan_in[19]``)
+     - +0.47 (``fab_tx_data[279]``)
+     - -0.71 (``fab_rx_data[355]``)
+   * - TT
+     - +0.18 (``bar_close``)
+     - -3.16 (``scan_in[19]``)
+     - +0.47 (``fab_tx_data[279]``)
+     - -0.26 (``fab_rx_data[355]``)
+   * - FF
+     - +0.18 (``bar_close``)
+     - -3.12 (``scan_in[19]``)
+     - +0.36 (``fab_tx_data[279]``)
+     - -0.28 (``fab_rx_ready[2]``)
+
+Without the margins the same read-back fails at SS and FF, with ``fab_tx_valid[9]`` setup 12.00 and
+5.97 ps optimistic (run r54), which are release 1.3's own figures (run r51). With the margins the
+model reads no port more than 0.47 ps fast, and the read-back holds it within 2 ps, so the chip can
+spend each budget to within 2 ps of its end. The largest pessimistic difference, 3.1 ps on
+``scan_in[19]`` setup, falls on a scan port, which carries no traffic in ``func``.
+
 Two limits of the model stand:
 
+- The margins are measured with the chip SDC's port environment, each input driven by
+  ``BUFx4_ASAP7_75t_R`` and 4 fF on each output, and they hold for it. A chip that drives or loads these
+  ports otherwise should read the views with that environment, or expect differences of its own.
 - The reset inputs are bounded with ``set_max_delay -ignore_clock_latency``, which a timing model
   cannot carry, since it folds the clock latency into its recovery arcs; the top reads their slack
   larger by the synchronizers' clock latency. Time ``rst_link_n`` and ``rst_ahb_n`` to the block's
   pins from the chip's own reset tree, and do not read their slack from the model.
-- Where a port's worst path runs through a full adder's internal CON to SN arc, the model leaves that
-  arc out and reads up to 11 ps optimistic (``fab_tx_valid[0]`` and ``fab_tx_valid[3]`` setup at SS in
-  the read-back of run r04). The tolerance covers it; the chip should not spend the last 12 ps of those
-  budgets.
 
 The model's delay arcs take the 5% derates from the chip SDC, as the block's own sign-off does, so read
 the chip SDC whole.
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1.40 GHz grade of release 1.2. It keeps 1.2's RTL, function, outline and pins, and
+runs ``clk_link`` at 714.2 ps instead of 740.7 ps. Its layout was built again from synthesis at the new
+period (run r50) and signed off at commit 8b4e76c by run r51, which rebuilt that layout byte for byte.
+For the chip:
+
+- Ports, pins and outline are 1.2's, and the LEF is byte for byte 1.2's and 1.1's (its sha256 begins
+  860d36d6766aa868, run r51). The scan chains keep their ports and lengths. The supply mesh, its M9 pins
+  and the bumps under Power do not change.
+- The GDS, netlist, SPEF, timing models and chip SDCs change. The netlist is synthesized at the new
+  period (76,856 cells by synthesis's count, run r51). The chains are ordered along the new tree's
+  leaves, so a pattern generator takes the order from ``build/flow/scan_chains.txt`` again.
+- The port budgets keep their values in ps (table under Port timing), so the chip's paths to and from
+  the block get the same time as before, and the block's side gives up the whole 26.5 ps of the
+  period. Each budget is now a larger share of the period, from 36.4% (PHY outputs) to 56.0% (barrier
+  and scan ports), against 35.1% to 54.0% at 740.7 ps (the block specification, Port budgets). The
+  ``clk_ahb`` to ``clk_link`` crossing and the ``rst_link_n`` wire are bounded by one ``clk_link``
+  period, now 714.2 ps in the chip SDC.
+- The mean clock arrival that the budgets count from moved later with the new tree, on ``clk_link`` by
+  41.8, 34.1 and 30.1 ps at SS, TT and FF (runs r51 and r38). The chip balances its registers on these
+  paths to the new figures (table under Port timing).
+- The skew schedule is 1.2's, so the input setup and hold arcs of ``phy_rx_*``, ``fab_tx_*`` and
+  ``trace_in_*``, and the clock-to-output arcs of ``trace_out``, move by their registers' offsets as in
+  1.2. Every scheduled pin stands within its tolerance at SS and FF, with the largest error 11.3 ps at
+  SS and 8.7 ps at FF, and the PHY receive registers run 46.0 to 53.7 ps early at SS (run r54, on run
+  r51's layout). The skew schedule note gives every group.
+- The layout has 3,660 hold buffers, 1.83% of cell area, against 2,858 and 1.41% in 1.2 (runs r54 and
+  r38). The port-path class holds 1,455 of them (1,058 in 1.2) and the trace class 81 (366). The routed
+  stage added 4 (run r50).
+- After routing, cells whose paths keep time to spare go to RVT or LVT in place, 11,335 and 1,200
+  cells (run r50). Footprints, pins and wires stay. The layout ends with 90.1% RVT, 5.5% LVT and 4.38%
+  SLVT cells (runs r51 and r54).
+- Release 1.3's timing models are the timer's own. Their read-back met the 12 ps tolerance with nothing
+  to spare, ``fab_tx_valid[9]`` setup 12.00 ps optimistic at SS, and 5.97 ps at FF (run r51).
+- The latencies keep their cycles, 7 from a NAK to the first replayed flit and 6 from the last ACK to
+  ``bar_release`` (run r51), so in time they shrink with the period. The window carries a board link
+  at full rate up to 114 cycles of flight each way, 81.4 ns at 714.2 ps against 84.4 ns before, which
+  leaves the 80 ns link 1.4 ns (the block specification, Window). The workload keeps 125 frames per
+  1000 cycles at the 112-cycle flight (run r51).
+
+Release 1.3.1
+~~~~~~~~~~~~~
+
+Release 1.3.1 keeps release 1.3's layout. Among the views only the three Liberty models change. Each
+carries the measured margin of the ports that the timer's model reads fast, listed in a comment at its
+head (Timing model, above). The GDS, LEF, netlist, SPEF and chip SDCs are 1.3's, and so are the
+figures above. The release also adds a testbench run that puts a timeout inside a replay, and these
+notes.
 
 Release 1.2
 -----------
@@ -126,8 +263,10 @@ Clocks and resets
   any output of the block as a transfer, a release or a response. A reset asserted later, in
   mid-traffic, leaves the outputs valid up to its edge.
 - Link partners must be reset together, or enabled together through ``LINK_ENABLE``. After either,
-  each link is quiet for 256 cycles. That covers a one-way flight of up to 108 cycles plus the partners'
-  PHY latency and reset skew; longer board links need a longer quiet period.
+  each link is quiet for 256 cycles, 182.8 ns at 714.2 ps. That covers the longest board link's one-way
+  flight of 80 ns, which is 112 cycles at 714.2 ps (108 at release 1.2's 740.7 ps), and leaves 144
+  cycles (102.8 ns) for the partners' PHY latency and reset skew. Longer board links need a longer quiet
+  period.
 - ``bar_close`` is taken only in a cycle with ``bar_ready`` at 1. A barrier controller that pulses
   ``bar_close`` right after a reset must hold it until ``bar_ready`` rises.
 - A register write caught by a reset of ``clk_ahb`` is done whole or not at all, provided the bus
@@ -148,15 +287,19 @@ chip balances its own registers on these paths to the block's clock pin plus thi
    :header-rows: 1
 
    * - Clock
+     - 1.3 (run r51) SS / TT / FF
      - 1.2 (run r38) SS / TT / FF
      - 1.0 and 1.1 (run r12) SS / TT / FF
    * - ``clk_link``
+     - 348.5 / 266.7 / 222.6
      - 306.7 / 232.6 / 192.5
      - 290.3 / 219.3 / 180.8
    * - ``clk_ahb``
+     - 152.8 / 112.6 / 91.5
      - 125.0 / 91.2 / 73.7
      - 146.0 / 107.5 / 87.4
    * - ``clk_test`` (``shift``)
+     - 368.4 / 277.1 / 229.2
      - 323.2 / 244.7 / 202.8
      - 307.6 / 232.1 / 191.7
 
@@ -200,6 +343,10 @@ chip balances its own registers on these paths to the block's clock pin plus thi
 The specification sets no budget for the scan ports. We give them the barrier's 400 ps in ``func``,
 where they carry no traffic, and a fifth of the ``clk_test`` period in ``shift``.
 
+The budgets are absolute and the same in every release. At release 1.3's 714.2 ps they take a larger
+share of the ``clk_link`` period than at 740.7 ps, and the block keeps 26.5 ps less inside it (the
+block specification, Port budgets).
+
 Scan
 ----
 
@@ -232,6 +379,12 @@ an upper grid on M9 that feeds each strap at least as often.
 ``scripts/bump_sources.py`` prints the feed points that sign-off uses.
 
 The IR-drop run takes the workload's power and 3 mW more for each SRAM, 30 mW in all. On the
-workload at 1.35 GHz the block draws 130.6 mW at TT (run r13): 67.8 mW in the SRAMs with the added
+workload at 1.35 GHz release 1.0 draws 130.6 mW at TT (run r13): 67.8 mW in the SRAMs with the added
 3 mW each, 10.6 mW in the clock network and 1.5 mW of leakage; the static drop at the bumps is 1.52%
 on VDD and 1.59% on VSS.
+
+Release 1.3 keeps the grid and the bumps. On the workload at 1.40 GHz it draws 131.42 mW at TT (run
+r51), against 127.3 mW for release 1.2 at 1.35 GHz (run r38), and the static drop at the bumps is 1.53%
+on VDD and 1.61% on VSS (run r51). Sign-off's power split on the same layout gives 69.1 mW in the
+SRAMs with the added 3 mW each, 27.9 mW in the registers, 21.3 mW in the other logic and 13.1 mW in the
+clock network, and 1.4 mW of the total is leakage (run r55).

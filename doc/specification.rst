@@ -884,10 +884,33 @@ limits in ``signoff/sorella_llr.limits.toml``. The block is one flat level, so s
 layout directly and flat timing across a hierarchy does not apply. The IR-drop run feeds the grid at
 bump positions on M9 rather than over every strap, so that the drop is that of a real supply.
 The open items stand in ``tb/pending``. Sign-off reads one list only, so ``signoff/pending`` is gone.
-The list is empty since release 1.2's first release run (run r38), in which every check passed and
-every goal of the configuration was met. The locked copies are the RTL and the limits, and the
-testbench is the project's own. Release 1.2 was signed off again with the corrected testbench (run
-r44).
+The locked copies are the RTL and the limits, and the testbench is the project's own.
+
+Release 1.3 is signed off at 714.2 ps. Its release run (run r51, ``make signoff`` with ``--record`` on
+a clean clone of commit 8b4e76c, 59 minutes) printed SIGNOFF PASS with 28 checks passed, met all 12
+goals of the configuration, and passed the project's checks, the read-back of the views and the
+latency check. The frozen, antenna, rebuilt, levels, faults and record checks do not apply to it.
+
+The pending list holds one row, ``flow-8_place-setup-slack``, since commit 0781a17, which followed the
+release and changes no layout input. The flow gates read the list by stage, and this row stands for
+the placed stage. The placed design misses setup at SS by 41.0 ps, from the fabric input
+``fab_rx_ready[4]`` to its receive store (run r52). It is not a miss of the layout. The placed design
+is timed with ideal clocks and placement estimates, before the clock tree builds the port register
+offsets and before repair, and the clock-tree and global-route stages close the path (+16.3 ps at
+global route, run r50). Sign-off times it at +4.8 ps (run r51). CI on a clean clone of 0781a17 passed
+with the row listed (run r53).
+
+Release 1.2's first release run (run r38) left the list empty, with every check passed and every goal
+met, and release 1.2 was signed off again with the corrected testbench (run r44).
+
+Release 1.3.1 keeps release 1.3's layout. It adds a testbench run that puts a timeout inside a replay,
+and timing models that carry a measured margin on each port that the timer's model reads more than
+0.5 ps fast. With them the read-back of the views checks SS, TT and FF, and fails a port that the model
+reads more than 2 ps optimistic or more than 12 ps off either way (the integration note, Hand-off
+views). Up to release 1.3 it held 12 ps either way at SS and FF only, and release 1.3's own models
+read ``fab_tx_valid[9]`` 12.00 ps optimistic at SS (run r51). On release 1.3's layout the models with
+their margins read no port more than 0.47 ps optimistic (run r54). The README's Status section names
+the release run of 1.3.1.
 
 Release 1.1 ECO
 ---------------
