@@ -87,6 +87,7 @@ bench-bad:
 	bash scripts/bench_bad.sh tests/cases/bench_bad/nak_bit_stays.patch nak_positions
 	bash scripts/bench_bad.sh tests/cases/bench_bad/rx_valid_past_reset.patch reset_link
 	bash scripts/bench_bad.sh tests/cases/bench_bad/ready_after_reset.patch reset_link
+	bash scripts/bench_bad.sh tests/cases/bench_bad/timer_during_replay.patch replay_timeout
 
 # PICTURES FOR THE RECORDS
 # runs/layout.png is drawn by flow/picture_readme.py from the final DEF; runs/placed.png is the

@@ -77,7 +77,8 @@
       "+test=reset_link",
       "+test=reset_ahb",
       "+test=trace",
-      "+test=quiet_edge"
+      "+test=quiet_edge",
+      "+test=replay_timeout"
     ]
   },
   "spec": "doc/specification.rst",

@@ -252,6 +252,33 @@ from the first layouts at that period (runs r43, r47 and r49).
        replayed frame's ACK restarts the timer first. With that frame lost, a ``TIMEOUT`` shorter than
        the replay lets the timer expire during it. The reset value of 320 is longer than any replay.
      - low
-     - None in this release. The note's reason is wrong, and the row stands until a testbench run puts
-       a timeout inside a replay.
-     - not covered
+     - The RTL needs no change: the timer keeps counting during a replay, cuts it when it expires, and
+       replays from ``acked``. The interface note (Requests that meet) now says so, and gives the
+       condition, a replay of ``TIMEOUT`` + 2 cycles or more with no ACK that moves ``acked``.
+     - ``replay_timeout``: ``TIMEOUT`` 251, a full window, a NAK and the first replayed frame lost; the
+       timer replays from the oldest unacknowledged frame in cycle 1245, two cycles before the first
+       replay would have ended, with the cut frame not delivered and NAKS, TIMEOUTS and SEQ_DROPS
+       counted; then a NAK that meets the timer's expiry inside a replay (run r56). That NAK also moves
+       ``acked``, which cancels the timer by itself, so the second part does not tell the NAK's
+       priority from that rule. ``make bench-bad`` with a timer held off during a replay fails the run.
+   * - G6
+     - The tree builder answers latency requests that differ by less than 1 ps with trees 663 buffers
+       apart (runs r47 and r49), and one of them failed setup by 27.6 ps after routing. A tree that
+       meets its offsets on the sampled registers may still fail elsewhere.
+     - medium
+     - The clock-tree stage measures every register of each scheduled group after each tree and builds
+       the best tree again when the last one is not the best (row G1). Setup is reported at every later
+       stage, and the release goals fail sign-off on any negative slack.
+     - the clock-tree stage log; ``make check-clock-tree`` (SS and FF) in CI and in the release run;
+       sign-off's slack goals
+   * - G7
+     - The timing model that the timer writes leaves out a full adder's CON to SN arc and reads a long
+       input wire as its capacitance alone, so it read ports up to 12.00 ps fast at SS on release 1.3
+       (``fab_tx_valid[9]`` setup, run r51), on the read-back's tolerance.
+     - medium
+     - Each corner's view carries the measured difference of every port that the timer's model reads
+       more than 0.5 ps fast, listed at the head of the Liberty. The read-back checks SS, TT and FF,
+       and fails a port read more than 2 ps fast or more than 12 ps off either way (run r54: +0.47 ps
+       at most).
+     - ``make model-probe`` (the arc, run r54); ``make readback`` and its bad case with a port 5 ps
+       optimistic, in CI and in the release run

@@ -356,8 +356,11 @@ Requests that meet
    * - NAK for the frame being cut
      - The frame is closed at the flits written and replayed first, with that count.
    * - Timeout during a replay
-     - Cannot happen, because the timer restarts when a replay starts and its smallest useful value
-       exceeds a window of frames.
+     - The replay in progress is aborted with a gap and a new one starts from ``acked``, with the timeout
+       latency above, and ``TIMEOUTS`` counts it. This happens when no ACK moves ``acked`` during a
+       replay of ``TIMEOUT`` + 2 cycles or more. A replay of the whole window lasts 256 cycles, and the
+       smallest useful ``TIMEOUT`` is 251 at 714.2 ps (the block specification, Replay timeout), so a lost first
+       frame in such a replay is enough.
    * - ACK and NAK in one trailer
      - The ACK is the NAK's value, so the two agree.
    * - Two trailers in consecutive frames carry NAKs

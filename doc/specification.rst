@@ -857,9 +857,14 @@ every cycle.
      - each trace word exactly once, two cycles later, and after reset
    * - ``quiet_edge``
      - frames across the end of each receiver's quiet period
+   * - ``replay_timeout``
+     - a replay timeout inside a replay: a full window outstanding, a NAK, and the first replayed frame
+       lost, with ``TIMEOUT`` at its smallest useful value (251 at 714.2 ps), so that the timer cuts the
+       replay and replays again from ``acked``; then a timeout that meets a NAK inside a replay in the
+       same cycle; delivery, counters and full rate after each
 
-Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. The eleven runs take about 3 s
-of CPU together. Sign-off's coverage check reads 100% of lines and 99.3% of branches, and its mutants
+Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. The twelve runs, as many as
+sign-off takes, need about 3 s of CPU together. Sign-off's coverage check reads 100% of lines and 99.3% of branches, and its mutants
 check catches 29 of 30 mutants over all modules and 20 of 20 in control logic (run r05; in run r13, with
 the reset bypass cell, 100% of lines, 99.6% of branches and the same mutants). The survivor stuck
 ``store_accept`` at 1 in the store's head update. It changes ``head`` only while no slot is full, when
@@ -872,9 +877,10 @@ mutant-proof-bad`` runs the same proof on a mutant of the same line that the fab
 arriving in an empty store takes the other buffer as its head), and it ends not equivalent. No test can
 tell the survivor from the design, so the mutants check's figure stays at 29 of 30.
 
-Three deliberate bugs on a copy of the RTL must each make the bench fail (``make bench-bad``, in CI):
+Four deliberate bugs on a copy of the RTL must each make the bench fail (``make bench-bad``, in CI):
 the NAK bit left set in every trailer, ``fab_rx_valid`` cleared one cycle after the edge at which the
-link reset acts, and ``fab_tx_ready`` at 1 in the first cycle after the port registers leave the reset.
+link reset acts, ``fab_tx_ready`` at 1 in the first cycle after the port registers leave the reset, and
+a replay timer that ignores its expiry while a replay is active (``replay_timeout``).
 
 Sign-off
 --------
