@@ -459,7 +459,7 @@ rows marked sign-off, which come from ``signoff run``.
      - +4.1 (FF)
      - 40
      - 0 (router)
-     - 3,660 hold buffers (1.83%), SLVT 4.38%
+     - 3,660 hold buffers (1.83%), SLVT 4.38%; record r50 and r51
    * - r51
      - release 1.3: ``make signoff`` with ``--record`` on a clean clone of 8b4e76c (59 min)
      - GDS, views, sign-off
@@ -468,7 +468,7 @@ rows marked sign-off, which come from ``signoff run``.
      - +0.8 (FF, sign-off)
      - 
      - 0
-     - SIGNOFF PASS: 28 passed; 131.42 mW; layout identical to r50's
+     - SIGNOFF PASS: 28 passed; 131.42 mW; layout identical to r50's; record r50 and r51
    * - r53
      - CI on a clean clone of 0781a17 (13 minutes, alone)
      - GDS
@@ -477,7 +477,35 @@ rows marked sign-off, which come from ``signoff run``.
      - +4.1 (FF)
      - 
      - 0 (router)
-     - 18 passed, 0 failed
+     - 18 passed, 0 failed; record r53
+   * - r54
+     - release 1.3's layout rebuilt from 0293a8b; views with port margins, ``make model-probe``,
+       clock-tree check and hold classes on it
+     - GDS, views
+     - +4.2
+     - 0
+     - +4.1 (FF)
+     - 40
+     - 0 (router)
+     - layout identical to r50's; read-back at most +0.47 ps optimistic; record r54 to r56
+   * - r55
+     - sign-off's slack, electrical, power and IR checks alone on r54's layout
+     - sign-off (part)
+     - +4.8 (sign-off)
+     - 0
+     - +0.8 (FF, sign-off)
+     - 
+     - 
+     - 131.42 mW, IR 1.61%; figures equal to r51's; record r54 to r56
+   * - r56
+     - the testbench with ``replay_timeout``: sign-off's bench alone, seeds, ``make bench-bad``
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 runs passed; the fourth bug fails ``replay_timeout``; record r54 to r56
 
 Run r05 is sign-off's function checks, ``--only lock,design,bench,mutants,coverage``. The picture
 ``layout.png`` (routed, r51) is drawn by ``flow/picture_readme.py`` and ``placed.png`` (r03) is the
