@@ -512,7 +512,7 @@ Before and after
      - 366.1 / 22.4
    * - clock latency / port skew (ps)
      - 323.9 / 20.5
-     - not kept from r51
+     - 351.4 / 15.0 (r57, the same layout)
    * - power on the workload (mW)
      - 127.29
      - 131.42
@@ -543,4 +543,5 @@ What was not checked
   coverage and mutants checks passed.
 - The flow's own timer reads hold at FF as +4.1 ps (run r54's summary) where sign-off reads +0.8 ps on
   a scan link. The difference was not traced.
-- Power by group and the port skew were not read again on the rebuilt layout.
+- Power by group was read again by run r55, and the port registers' latency and skew by the release
+  run of 1.3.1 (run r57), both on the same layout.

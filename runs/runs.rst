@@ -506,6 +506,24 @@ rows marked sign-off, which come from ``signoff run``.
      - 
      - 
      - 12 runs passed; the fourth bug fails ``replay_timeout``; record r54 to r56
+   * - r57
+     - release 1.3.1: ``make signoff`` with ``--record`` on a clean clone of a661fd3 (64 min)
+     - GDS, views, sign-off
+     - +4.8 (sign-off)
+     - 0
+     - +0.8 (FF, sign-off)
+     - 
+     - 0
+     - SIGNOFF PASS: 28 passed; layout identical to r50's; read-back at most +0.47 ps; record r57
+   * - r58
+     - CI on a clean clone of a661fd3 (19 minutes, beside r57)
+     - GDS
+     - +4.2
+     - 0
+     - +4.1 (FF)
+     - 
+     - 0 (router)
+     - 18 passed, 0 failed; record r58
 
 Run r05 is sign-off's function checks, ``--only lock,design,bench,mutants,coverage``. The picture
 ``layout.png`` (routed, r51) is drawn by ``flow/picture_readme.py`` and ``placed.png`` (r03) is the
