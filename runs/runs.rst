@@ -524,6 +524,26 @@ rows marked sign-off, which come from ``signoff run``.
      - 
      - 0 (router)
      - 18 passed, 0 failed; record r58
+   * - r59
+     - CI on a clean clone of 7202cc4, started in a folder from which an earlier CI run had just been
+       stopped
+     - GDS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - not judged: the stopped run's sign-off still wrote into the new sign-off folder, which then
+       refused it (function and latency steps); the other 16 steps passed
+   * - r60
+     - CI on a clean clone of 7202cc4 (13 minutes, alone)
+     - GDS
+     - +4.2
+     - 0
+     - +4.1 (FF)
+     - 
+     - 0 (router)
+     - 18 passed, 0 failed
 
 Run r05 is sign-off's function checks, ``--only lock,design,bench,mutants,coverage``. The picture
 ``layout.png`` (routed, r51) is drawn by ``flow/picture_readme.py`` and ``placed.png`` (r03) is the
