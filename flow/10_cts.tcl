@@ -8,6 +8,17 @@ read_mode_constraints
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# CLOCK CELLS
+# The RTL instantiates the root muxes and clock gates in RVT. The tree builder balances every branch
+# against the slowest, and the gated branches behind ICGx1 in RVT set the insertion delay of the whole
+# tree, so these cells take the tree's own flavour and the gates a drive of two before it is built.
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $clock_cell_swaps $master]} {
+        $inst swapMaster [$db findMaster [dict get $clock_cell_swaps $master]]
+    }
+}
+
 # ROOT MUXES
 # Each clock's root mux moves to the centre of its registers, so that the tree grows from there and
 # the port's wire is buffered on its way in.

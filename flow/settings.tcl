@@ -195,6 +195,7 @@ set skew_schedule [from_environment FLOW_SKEW_SCHEDULE flow/skew_schedule.tsv]
 set clock_wire_layer M5
 set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_cell_swaps {AO22x2_ASAP7_75t_R AO22x2_ASAP7_75t_SL ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_SL}
 # Root clock muxes, each moved to the centre of its registers before the tree is built.
 set root_muxes {clk_link u_clock_mux_link.u_mux clk_ahb u_clock_mux_ahb.u_mux}
 # Each early tap is a buffer fed from a tree net within reach, whose delay is first taken as given.

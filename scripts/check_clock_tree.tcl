@@ -233,10 +233,13 @@ foreach clock $clocks {
     lassign [lindex $nominal end] late_pin highest
     set skew [expr {$highest - $lowest}]
     set middle [expr {($highest + $lowest) / 2.0}]
-    set insertion [tcl::mathfunc::max {*}[dict values $latency]]
+    # Insertion delay is the latest arrival with the late derate of the 5% OCV, as the targets state it.
+    set insertion [tcl::mathfunc::max {*}$late]
+    set insertion_nominal [tcl::mathfunc::max {*}[dict values $latency]]
     if {$corner eq "SS"} {
         result insertion_$clock [expr {$insertion <= $insertion_limit}] \
-            [format "%.1f ps, limit %.0f (late arrival with derate %.1f ps)" $insertion $insertion_limit [tcl::mathfunc::max {*}$late]]
+            [format "%.1f ps late arrival with derate, limit %.0f (%.1f ps midway between early and late)" \
+                $insertion $insertion_limit $insertion_nominal]
         result skew_$clock [expr {$skew <= $skew_limit}] \
             [format "%.1f ps over %d nominal sinks, limit %.0f (earliest %s %.1f, latest %s %.1f)" \
                 $skew [llength $nominal] $skew_limit $early_pin $lowest $late_pin $highest]
@@ -288,6 +291,7 @@ foreach clock $clocks {
         [string trim [format "%d scheduled sinks at %s, largest error %.1f ps %s" $count $corner $worst [lrange $missed 0 2]]]
     set suffix [expr {$corner eq "SS" ? "" : "_[string tolower $corner]"}]
     puts [format "FIGURE clock_insertion_%s%s_ps %.1f" $clock $suffix $insertion]
+    puts [format "FIGURE clock_insertion_nominal_%s%s_ps %.1f" $clock $suffix $insertion_nominal]
     puts [format "FIGURE clock_skew_%s%s_ps %.1f" $clock $suffix $skew]
 }
 
