@@ -101,8 +101,11 @@ as well. Test names are testbench runs (``+test=NAME``) unless the row says othe
      - A transfer in the first cycle after ``rst_ahb_n`` rises completed with OKAY while the slave was still
        in reset, and a ``bar_close`` in the first cycle after the link reset was lost.
      - high
-     - ``ahb_hreadyout`` is 0 while the internal AHB reset is active and the address phase is still
-       captured. A ``bar_ready`` output qualifies ``bar_close``.
+     - ``ahb_hreadyout`` is 1 while the internal AHB reset is active, as AHB-Lite asks of a slave, and
+       the address phase is still captured. A transfer whose address phase is taken in reset, after
+       ``rst_ahb_n`` has risen, waits with ``ahb_hreadyout`` at 0 and is served after the reset. A
+       transfer in flight when the reset acts is dropped, since ``rst_ahb_n`` also resets the bus
+       master. A ``bar_ready`` output qualifies ``bar_close``.
      - ``reset_ahb``; ``reset_link``
    * - D5
      - Handshake outputs forced low by an asynchronously asserted reset could fall inside the fabric's

@@ -269,8 +269,9 @@ Clocks and resets
   period.
 - ``bar_close`` is taken only in a cycle with ``bar_ready`` at 1. A barrier controller that pulses
   ``bar_close`` right after a reset must hold it until ``bar_ready`` rises.
-- A register write caught by a reset of ``clk_ahb`` is done whole or not at all, provided the bus
-  master keeps its write data through the reset, as a master's data register does.
+- A register write caught by a reset of ``clk_ahb`` is done whole or not at all. The port can still
+  start it in the cycles before its own reset acts, when the bus master is already in reset, so the
+  master's write data register must keep its value through the reset.
 
 Port timing
 -----------

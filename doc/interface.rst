@@ -41,7 +41,7 @@ Ports
      - 1
      - south
      -
-     - register bus clock up to 500 MHz, asynchronous to ``clk_link``
+     - register bus clock up to 500 MHz, asynchronous to ``clk_link``, free to stop between accesses
    * - ``clk_test``
      - in
      - 1
@@ -219,17 +219,21 @@ Resets
 ------
 
 Both resets are asserted asynchronously at the pins and synchronized inside, for assertion and for
-release. They are independent.
+release. They are independent. Each reset must stay asserted across at least two rising edges of its
+own clock, because the synchronizers sample the pins with plain flops and a shorter pulse can be missed.
 
 Link domain reset
 ~~~~~~~~~~~~~~~~~
 
-- ``rst_link_n`` passes a two-flop synchronizer on ``clk_link``. From the fifth ``clk_link`` edge after
-  ``rst_link_n`` falls (the sixth when the fall meets the synchronizer's setup window), ``fab_tx_ready``,
-  ``phy_tx_valid``, ``fab_rx_valid``, ``bar_release`` and ``bar_ready`` are 0. They are cleared by their
-  own port registers, so each falls at a clock edge.
-- Until that edge every ``clk_link`` output follows the state of the logic as in normal operation.
-  After power-up that state is undefined, and so are the outputs up to that edge, which may show a
+- ``rst_link_n`` passes a two-flop synchronizer on ``clk_link``. From the fourth ``clk_link`` edge after
+  ``rst_link_n`` falls (one later when the fall meets the synchronizer's setup window) ``bar_ready``,
+  ``bar_release`` and ``trace_out_valid`` are 0, and ``bar_cycle`` may show the number of a release that
+  the reset cut. From the fifth, ``fab_tx_ready``, ``phy_tx_valid`` and ``fab_rx_valid`` are 0 and
+  ``bar_cycle`` is 0. The barrier and the trace bus take the synchronized reset directly, while each
+  link registers it once more. All of these outputs come from registers, so each changes only at a
+  clock edge.
+- Until those edges every ``clk_link`` output follows the state of the logic as in normal operation.
+  After power-up that state is undefined, and so are the outputs up to those edges, which may show a
   flit, a release or a ready.
 - The logic behind those ports is reset one cycle after the port registers. A transfer completed before
   that cycle is taken and then lost with the reset.
@@ -242,18 +246,25 @@ Link domain reset
   removes frames that were in flight on the board when the partners were reset. The period covers the
   longest one-way flight (80 ns, 112 cycles at 714.2 ps), both PHYs' latency and the skew between the
   partners' resets.
-- ``trace_out_valid`` is 0 from the fifth edge after ``rst_link_n`` falls until a valid word has passed
-  both stages after the release.
+- Counting the first ``clk_link`` edge after ``rst_link_n`` rises as edge 1 (the second, when the rise
+  meets the synchronizer's setup window), a frame is received only if its first flit is on ``phy_rx``
+  in cycle 260 or later, and ``fab_tx_ready`` and ``phy_tx_valid`` are 0 up to cycle 261.
+- After the release ``trace_out_valid`` stays 0 until a valid word has passed both stages.
 
 Register bus reset
 ~~~~~~~~~~~~~~~~~~
 
-- ``rst_ahb_n`` passes a two-flop synchronizer on ``clk_ahb``. ``ahb_hreadyout`` and ``ahb_hresp`` are 0
-  from the third ``clk_ahb`` edge after ``rst_ahb_n`` falls until the first edge after the synchronizer
-  releases the reset. Until the third edge the AHB outputs follow the state of the port, which is
-  undefined after power-up. The address phase register keeps capturing, so a
-  transfer whose address phase falls in the first cycle after ``rst_ahb_n`` rises is held with wait
-  states and then served.
+- ``rst_ahb_n`` is the bus's HRESETn: the bus master is reset with it and abandons a transfer in flight.
+- ``rst_ahb_n`` passes a two-flop synchronizer on ``clk_ahb``. From the third ``clk_ahb`` edge after
+  ``rst_ahb_n`` falls (one later when the fall meets the synchronizer's setup window) until the first
+  edge after the synchronizer releases the reset, ``ahb_hresp`` is 0 and ``ahb_hreadyout`` is 1, except
+  in the data phase of a transfer taken in reset (below). Until the third edge the AHB outputs follow the
+  state of the port, which is undefined after power-up.
+- A transfer in flight when the port's reset acts is dropped, since the bus master takes the same
+  reset.
+- The port keeps taking address phases in reset. A transfer whose address phase it takes in reset,
+  after ``rst_ahb_n`` has risen while the synchronizer still holds the reset, waits with
+  ``ahb_hreadyout`` at 0 and is served after the reset.
 - Either reset clears both halves of the register crossing, each half through a synchronizer on its own
   clock. A half starts no request and takes no acknowledge until it sees the other half out of reset and
   idle, so an acknowledge that belongs to an access cut by a reset is never taken for a new access.
@@ -293,8 +304,8 @@ A frame is eight flits on ``phy_tx`` in eight consecutive cycles with ``phy_tx_v
   takes flit 0 bit 63 first down to flit 6 bit 0, then trailer bit 31 down to bit 0. Each bit *d* shifts
   the register left by one and XORs the polynomial in when ``d`` XOR the old bit 31 is 1. Bits 63:32 of
   the trailer hold the final register inverted.
-- A cycle with ``phy_tx_valid`` at 0 inside a frame aborts it. The receiver then drops the partial frame
-  and counts flits again from the next valid flit.
+- A cycle with ``phy_tx_valid`` at 0 inside a frame aborts it. The receiver then drops the partial frame,
+  without a NAK or a count, and counts flits again from the next valid flit.
 
 Transmitter
 ~~~~~~~~~~~
@@ -308,23 +319,33 @@ Transmitter
 - A control frame carries the current ACK and NAK. It is sent when the ACK or NAK to report has changed
   since the last trailer sent and no data frame is on the wire or ready to start, and only then. A
   duplicate received frame counts as such a change.
-- The ACK field of every trailer is the receiver's expected sequence number at the time the trailer
-  leaves. The NAK bit is 1 in exactly one trailer for each NAK that the receiver raises.
+- The ACK field of every trailer is the receiver's expected sequence number. A trailer on ``phy_tx`` in
+  cycle *k* acknowledges every accepted frame whose trailer was on ``phy_rx`` in cycle *k*-4 or earlier,
+  and none later.
+- The NAK bit is 1 in exactly one trailer for each NAK that the receiver raises. A NAK raised by the
+  trailer on ``phy_rx`` in cycle *c* goes in the first trailer on ``phy_tx`` in cycle *c*\ +4 or later.
 - ``acked`` is the oldest unacknowledged sequence number. A received ACK value *a* moves ``acked`` to *a*
   when ``(a - acked) mod 256`` is at most ``(next_seq - acked) mod 256``. Other values are ignored and
   counted in ``ACK_WINDOW``. An ACK equal to ``acked`` changes nothing.
+- An ACK or NAK whose trailer is on ``phy_rx`` in cycle 0 is judged against ``next_seq`` counting every
+  new data frame whose first flit is on ``phy_tx`` by cycle 4.
 - A NAK with a value *a* inside the window acknowledges up to *a* as above and starts a replay from *a*,
   unless *a* equals ``next_seq``. A NAK outside the window is ignored and counted.
-- The replay timer counts cycles while any frame is outstanding. It restarts when ``acked`` moves and
-  when a replay starts. When it reaches ``TIMEOUT`` a replay starts from ``acked``. ``TIMEOUT`` at 0 stops
-  the timer.
+- The replay timer counts ``clk_link`` cycles while any frame is outstanding, and restarts when ``acked``
+  moves and when a replay starts. It expires when the count reaches ``TIMEOUT`` or more, and a replay
+  then starts from ``acked``. Every value expires, and a ``TIMEOUT`` written at or below the count
+  starts a replay at once.
 
 Replay
 ~~~~~~
 
 - A replay aborts the frame on the wire, leaves at least one cycle with ``phy_tx_valid`` at 0, and then
-  sends every outstanding frame from ``acked`` to ``next_seq - 1`` back to back. New data frames follow
+  sends the outstanding frames from ``acked`` to ``next_seq - 1`` back to back. New data frames follow
   the last replayed frame.
+- When an ACK passes the replay pointer during a replay, the replay goes on from ``acked`` after the
+  frame being sent, and it still ends after ``next_seq - 1``. Each frame after the first is chosen as
+  the trailer of the frame before it is issued, so a replayed frame whose first flit is on ``phy_tx`` in
+  cycle *q* follows every ACK whose trailer was on ``phy_rx`` by cycle *q*-7, and no later one.
 - A new data frame cut by the replay is closed at the payload flits already written to the replay buffer.
   That count is never 0, and it may include flits that were not yet on the wire. Flits taken from the
   fabric but not yet written stay in the framer for the next new frame. The cut frame is replayed with
@@ -381,6 +402,8 @@ Receiver
 - A frame with the expected seq that did not fit in the store is dropped and counted in
   ``STORE_DROPS``. It is neither acknowledged nor NAKed, so the transmitter's timeout or a later NAK
   resends it.
+- Which frames fit while ``fab_rx_ready`` is 0 is free, but a frame always fits when ``fab_rx_ready``
+  was 1 from 32 cycles before its first flit was on ``phy_rx`` until its trailer was.
 - The ACK and NAK fields of every frame with a good CRC are used, whatever its seq.
 - ``fab_rx`` follows the usual stream rule: once ``fab_rx_valid`` is 1 the flit stays unchanged until it
   is taken.
@@ -390,8 +413,10 @@ Link enable
 
 A link whose bit in ``LINK_ENABLE`` is 0 is held in its reset state: its pointers and store are
 cleared, ``phy_tx_valid``, ``fab_tx_ready`` and ``fab_rx_valid`` are 0, and received flits are
-discarded. When the bit is set the link starts with the quiet period, as after a reset. Partners must be
-enabled together. A disabled link reports done to the barrier.
+discarded. Its ``TIMEOUT`` and counters keep their values and can be written. ``STATUS`` reads 0 but for
+its quiet bit, which is 1, and ``RX_TAG`` reads 0. When the bit is set the link starts with the quiet
+period, as after a reset. Partners must be enabled together. A disabled link reports done to the
+barrier.
 
 Barrier
 -------
@@ -410,8 +435,8 @@ Barrier
      - ``bar_release`` is 1 for one cycle R, and ``bar_cycle`` shows the new cycle number from cycle R
    * - after ``bar_release`` in cycle R
      - ``fab_tx_ready`` may be 1 again from cycle R+2
-   * - ``bar_close`` in cycles C+1 to R
-     - ignored and counted in ``BAR_EARLY``
+   * - ``bar_close`` at 1 in any of cycles C+1 to R
+     - ignored, and each such cycle counted in ``BAR_EARLY``
 
 - At the close each link frames the flits it has taken, pads its open frame and records ``next_seq``.
   Its done flag is cleared in cycle C+2 and set once the recorded value is valid and ``acked`` equals it.
@@ -421,6 +446,8 @@ Barrier
 - The release uses only done flags set after the close. When the trailer that carries the last needed
   ACK is on ``phy_rx`` in cycle 0, ``bar_release`` is 1 in cycle 6 at the latest. The specification's
   limit is 6 cycles.
+- When no link of the mask has a frame outstanding at the close or a flit to frame, counting the flits
+  taken up to cycle C+1, ``bar_release`` is 1 in cycle C+7 at the latest.
 - ``bar_cycle`` is 0 after reset and counts modulo 4096.
 
 Trace bus
@@ -438,10 +465,12 @@ The AHB-Lite slave takes 32-bit word accesses at 12-bit byte addresses. Every re
 - An access is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are 1.
 - ``ahb_hsize`` other than word, ``ahb_haddr[1:0]`` other than 0, or an unmapped address ends with an
   ERROR response (two cycles with ``ahb_hresp`` at 1, ``ahb_hreadyout`` 0 then 1). So does any access
-  while the link domain is in reset.
+  while the link domain is in reset. An access whose address phase ends before the third ``clk_ahb``
+  edge after the sixth ``clk_link`` edge after ``rst_link_n`` rises may still end with ERROR.
 - A write to a read-only register is ignored and ends with OKAY.
-- Counters are 16 bits, saturate at 0xFFFF, read as zero above bit 15, and clear on any write. When a
-  write meets an event in the same cycle the write wins and the event is not counted.
+- Bits outside a register's fields read as 0, and writes to them have no effect.
+- Counters are 16 bits, saturate at 0xFFFF, and clear on any write. When a write meets an event in the
+  same cycle the write wins and the event is not counted.
 
 .. list-table:: Block registers
    :header-rows: 1
@@ -466,7 +495,7 @@ The AHB-Lite slave takes 32-bit word accesses at 12-bit byte addresses. Every re
    * - 0x00C
      - ``BAR_EARLY``
      - counter
-     - ``bar_close`` pulses ignored
+     - cycles from C+1 to R with ``bar_close`` at 1
    * - 0x010
      - ``BAR_MASK``
      - RO
@@ -485,7 +514,7 @@ Link *n* has its registers at 0x100 + 0x40 *n*.
    * - 0x00
      - ``TIMEOUT``
      - RW
-     - [15:0] replay timeout in ``clk_link`` cycles, reset 320, 0 stops the timer
+     - [15:0] replay timeout in ``clk_link`` cycles, reset 320, 0 counts as 65,535
    * - 0x04
      - ``STATUS``
      - RO
@@ -523,7 +552,9 @@ Link *n* has its registers at 0x100 + 0x40 *n*.
      - counter
      - ACK or NAK values outside the window
 
-This note describes release 1.3, whose ports and registers are those of releases 1.1 and 1.2. Release
-1.3 runs ``clk_link`` at 1.40 GHz (714.2 ps), and releases 1.0 to 1.2 ran it at 1.35 GHz (740.7 ps).
-Release 1.0 reset ``TIMEOUT`` to 512 and read version 1 in ``LLR_ID``, and is otherwise the same at the
-ports and registers.
+This note describes release 1.4, which runs ``clk_link`` at 1.40 GHz (714.2 ps) as release 1.3 did.
+Releases 1.0 to 1.2 ran it at 1.35 GHz (740.7 ps). Up to release 1.3 a replay went on through frames
+that an ACK had acknowledged during it, ``TIMEOUT`` at 0 stopped the timer, and ``ahb_hreadyout`` was 0
+while the AHB port was in reset. Release 1.0 also reset ``TIMEOUT`` to 512 and read version 1 in
+``LLR_ID``. The ports and registers are otherwise the same in every release, and ``LLR_ID`` reads
+version 2 from release 1.1 on.

@@ -103,8 +103,10 @@ runs ``clk_test`` alone with both at 1. Only the register crossing and the reset
 two functional clocks.
 
 - ``clk_link`` enters on the west edge at mid-height. The test clock mux stands at the root and one tree
-  reaches every register and SRAM clock pin. Insertion delay at SS must be 380 ps or less, and the skew
-  among sinks at nominal latency 60 ps or less.
+  reaches every register and SRAM clock pin. Insertion delay at SS must be 380 ps or less, counted as
+  the latest arrival with the late derate of the 5% OCV, and the skew among sinks at nominal latency
+  60 ps or less. The root muxes and clock gates take the tree's SLVT flavour before it is built, because
+  the tree builder balances every branch against the slowest one.
 - Scheduled offsets stay within 80 ps of nominal and are listed in the skew schedule with the path and
   reason. The SRAM clock pins run early, because the fakeram inputs need 50 ps of hold at every corner
   and the read data path gains the same time. From release 1.2 the registers that capture the PHY,
@@ -143,8 +145,10 @@ takes a transfer while the logic behind it is in reset.
 - A reset of ``clk_ahb`` alone clears the AHB slave and, through a synchronizer on each clock, both halves
   of the crossing. Link traffic goes on. A half starts no request until it sees the other half out of
   reset and idle, so an acknowledge from an access cut by the reset is never taken for a new one.
-- ``ahb_hreadyout`` is 0 while the AHB side is in reset, and the address phase is still captured, so a
-  transfer in the first cycle after ``rst_ahb_n`` rises is served. ``bar_ready`` qualifies ``bar_close``.
+- ``rst_ahb_n`` also resets the bus master, so a transfer in flight when the AHB reset acts is dropped.
+  ``ahb_hreadyout`` is 1 while the AHB side is in reset, and the address phase is still captured. A
+  transfer whose address phase is taken in reset, after ``rst_ahb_n`` has risen, waits with
+  ``ahb_hreadyout`` at 0 and is served after the reset. ``bar_ready`` qualifies ``bar_close``.
 
 Transmit and receive
 --------------------
@@ -289,7 +293,8 @@ Replay timeout
 The replay timer reads 0 in the cycle in which ``acked`` takes a new value, in the cycle in which the
 buffer address register takes a replay's first address (cycle 3 of the latency table), and while nothing
 is outstanding. It reads ``TIMEOUT`` that many cycles later, and in the next cycle the pointer loop
-starts a replay unless an ACK that moves ``acked`` is decoded in that same cycle. So at the reset value
+starts a replay unless an ACK that moves ``acked`` is decoded in that same cycle. ``TIMEOUT`` at 0 counts
+as 65,535, so every value expires and a frame that no NAK covers is always sent again. At the reset value
 of 320 the ACK must move ``acked`` by the timer's cycle 322 at the latest. Counting from the timer's
 cycle 0, in a loss-free exchange with 112 cycles of flight each way:
 
@@ -766,8 +771,9 @@ What the models leave out:
 
 Decisions that the models forced, now part of the rules:
 
-- The NAK bit goes in exactly one trailer. If that trailer is lost, the timeout recovers. A NAK not yet
-  sent is withdrawn when the expected frame arrives.
+- The NAK bit goes in exactly one trailer. If that trailer is lost, the timeout recovers. A raised NAK
+  goes in the next trailer that leaves, even when the expected frame has arrived since, and that trailer
+  carries the new ACK.
 - A NAK whose value equals ``next_seq`` acknowledges only, with no replay.
 - A NAK or timeout during a replay aborts the frame on the wire and restarts from the new oldest
   unacknowledged frame. If an ACK passes the replay pointer, the pointer moves to ``acked``.
