@@ -11,7 +11,7 @@ include model/model.mk
 include scripts/checks.mk
 include tools/mutant_proof.mk
 
-.PHONY: help lint bench bench-bad mutants early ci signoff check-flow-place check-flow-route check-flow-bad
+.PHONY: help lint bench bench-bad bench-long mutants early ci signoff check-flow-place check-flow-route check-flow-bad
 
 help:
 	@echo "targets: lint bench mutants synth place early check-floorplan model ci signoff"
@@ -81,13 +81,21 @@ check-flow-bad: $(FLOW_DIR)/8_place.sum
 	@while read -r line; do grep -q "^$$line" build/ci/check_flow_bad.txt || { echo "missing: $$line"; exit 1; }; done \
 		< tests/cases/flow_bad/expected.txt
 
-# The bench on a copy of the RTL with a deliberate bug must end in BENCH FAIL, in the run named beside
+# The bench on a copy of the RTL with a deliberate bug must end in BENCH FAIL, in the run named before
 # each patch.
 bench-bad:
-	bash scripts/bench_bad.sh tests/cases/bench_bad/nak_bit_stays.patch nak_positions
-	bash scripts/bench_bad.sh tests/cases/bench_bad/rx_valid_past_reset.patch reset_link
-	bash scripts/bench_bad.sh tests/cases/bench_bad/ready_after_reset.patch reset_link
-	bash scripts/bench_bad.sh tests/cases/bench_bad/timer_during_replay.patch replay_timeout
+	bash scripts/bench_copy.sh nak_positions tests/cases/bench_bad/nak_bit_stays.patch
+	bash scripts/bench_copy.sh reset_link tests/cases/bench_bad/rx_valid_past_reset.patch
+	bash scripts/bench_copy.sh reset_link tests/cases/bench_bad/ready_after_reset.patch
+	bash scripts/bench_copy.sh replay_timeout tests/cases/bench_bad/timer_during_replay.patch
+	bash scripts/bench_copy.sh replay_timeout tests/cases/bench_bad/replay_past_ack.patch
+	bash scripts/bench_copy.sh reset_ahb tests/cases/bench_bad/hreadyout_low_in_reset.patch
+	bash scripts/bench_copy.sh timeout_zero tests/cases/bench_bad/timeout_zero_stops.patch
+
+# Bench runs too long for sign-off's bench, which must end in BENCH PASS. timeout_zero waits out TIMEOUT 0
+# (65,535 cycles) and lasts about 68,000 cycles.
+bench-long:
+	bash scripts/bench_copy.sh timeout_zero
 
 # PICTURES FOR THE RECORDS
 # runs/layout.png is drawn by flow/picture_readme.py from the final DEF; runs/placed.png is the

@@ -29,9 +29,12 @@ signoff run signoff/sorella_llr.toml -j 6 --only lock,design,bench,coverage,muta
     > "$log_dir/function.log" 2>&1 &
 function_pid=$!
 
-# Deliberate bugs on copies of the RTL, each of which the bench must catch.
+# Deliberate bugs on copies of the RTL, each of which the bench must catch, and the bench runs too long
+# for sign-off.
 make bench-bad > "$log_dir/bench-bad.log" 2>&1 &
 bench_bad_pid=$!
+make bench-long > "$log_dir/bench-long.log" 2>&1 &
+bench_long_pid=$!
 
 # FLOW AT FULL SIZE
 step synth make synth
@@ -84,18 +87,26 @@ function_result() {
 
 function_result function $function_pid
 
-wait $bench_bad_pid
-bench_bad_status=$?
-grep '^\(PASS\|FAIL\) bench_bad' "$log_dir/bench-bad.log"
-if [ $bench_bad_status -eq 0 ]; then
-    passed=$((passed + 1))
-    echo "PASS bench-bad"
-else
-    failed=$((failed + 1))
-    failures="$failures bench-bad"
-    echo "FAIL bench-bad (exit $bench_bad_status)"
-    tail -40 "$log_dir/bench-bad.log"
-fi
+# BENCH ON RTL COPIES
+# $1 is the make target and its log, $2 its process.
+bench_copy_result() {
+    local name=$1
+    wait "$2"
+    local status=$?
+    grep '^\(PASS\|FAIL\) bench_copy' "$log_dir/$name.log"
+    if [ $status -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "PASS $name"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL $name (exit $status)"
+        tail -40 "$log_dir/$name.log"
+    fi
+}
+
+bench_copy_result bench-bad $bench_bad_pid
+bench_copy_result bench-long $bench_long_pid
 
 # SURVIVING MUTANT
 # The mutant that sign-off's mutants check leaves alive, proved equivalent at the receive store's ports,
