@@ -285,3 +285,51 @@ from the first layouts at that period (runs r43, r47 and r49).
        at most).
      - ``make model-probe`` (the arc, run r54); ``make readback`` and its bad case with a port 5 ps
        optimistic, in CI and in the release run
+
+Release 1.4
+-----------
+
+These findings came after release 1.3 was signed off, from cases worked against the interface note and
+the specification's targets (runs r61 to r63).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A NAK for frame 0 with frames 0 to 19 outstanding, then an ACK of 17 eight cycles later: the
+       replay sent frames 1 to 19 after frame 0, though ``acked`` had passed frames 1 to 16.
+     - medium
+     - After each replayed frame the sequencer goes on from the later of the following frame and the
+       value that ``acked`` takes, and ends at ``next_seq``.
+     - ``replay_timeout`` (ACKs 8 to 17 cycles after the NAK on the ten links) and the model's check on
+       every replayed frame in every run; ``make bench-bad`` with the old sequencer fails it
+   * - H2
+     - With ``TIMEOUT`` at 0 the timer stopped, and a frame that no NAK covers was never sent again: a
+       store drop with no later frame, a NAK trailer with a bad CRC, the lost tail of a burst. The window
+       filled and ``fab_tx_ready`` stayed 0.
+     - high
+     - ``TIMEOUT`` at 0 counts as 65,535, so every value expires.
+     - ``timeout_zero`` (``make bench-long``, in CI): the three cases replayed at the last ACK plus
+       65,544 cycles and delivered; ``make bench-bad`` with the timer stopped at 0 fails it
+   * - H3
+     - ``ahb_hreadyout`` was 0 from the third ``clk_ahb`` edge after ``rst_ahb_n`` fell to the third edge
+       after it rose, with the bus idle. AMBA 3 AHB-Lite has a slave drive HREADYOUT high in reset.
+     - medium
+     - ``ahb_hreadyout`` is 1 in reset but in the data phase of a transfer whose address phase the port
+       takes in reset.
+     - ``reset_ahb`` (seven idle resets at 400 and 500 MHz, the fall and rise at 0.05 to 0.95 of a
+       period) and the AHB monitor in every run; ``make bench-bad`` with the old reset branch fails it
+   * - H4
+     - The clock-tree check judged insertion delay midway between early and late arrival, where the
+       derates cancel. With the 5% OCV of the targets release 1.3's tree read 406.6 ps late at the
+       clock-tree stage (run r61), over the 380 ps limit.
+     - high
+     - The check judges the late arrival. The root muxes and clock gates take the tree's SLVT flavour,
+       the gates at drive 2, and release 1.4's routed tree reads 344.9 ps late (runs r62 and r63).
+     - ``make check-clock-tree`` and its bad case, in CI and in the release run

@@ -810,6 +810,11 @@ frozen RTL with ``test_mode`` and ``scan_en`` at 0; the bench and the reset four
 and netlist pass; the timer then finds no path from ``rst_link_n`` to ``ports_off_q``, and both resets
 are the plain reset scheme. The outline stays as frozen.
 
+Release 1.4 changes two files for the faults of review rows H1 to H3: the retry controller's replay
+sequencer and replay timer (``llr_retry_ctrl``) and the AHB port's reset branch (``llr_ahb_port``). Each
+fault has a bench test that fails on release 1.3's RTL and passes on 1.4's. Synthesis gives 78,810 cells
+and the outline stays as frozen.
+
 Verification
 ------------
 
@@ -856,21 +861,26 @@ every cycle.
        1.1 also ``TIMEOUT`` back at 320 after the link reset alone, and two lost last ACKs and a lost NAK
        replayed in exactly the cycle that the reset value gives
    * - ``reset_ahb``
-     - the AHB reset alone during accesses and traffic, an access in the first cycle after it, part at
-       250 MHz; in release 1.1 also ``TIMEOUT`` and ``LLR_ID`` after the AHB reset alone and after both
+     - the AHB reset alone with the bus idle at 400 and 500 MHz, ``ahb_hreadyout`` at 1 after every
+       edge, and during accesses and traffic, an access in the first cycle after it, part at 250 MHz; in release 1.1 also ``TIMEOUT`` and ``LLR_ID`` after the AHB reset alone and after both
        resets
    * - ``trace``
      - each trace word exactly once, two cycles later, and after reset
    * - ``quiet_edge``
      - frames across the end of each receiver's quiet period
    * - ``replay_timeout``
-     - a replay timeout inside a replay: a full window outstanding, a NAK, and the first replayed frame
-       lost, with ``TIMEOUT`` at its smallest useful value (251 at 714.2 ps), so that the timer cuts the
-       replay and replays again from ``acked``; then a timeout that meets a NAK inside a replay in the
-       same cycle; delivery, counters and full rate after each
+     - an ACK that passes the replay pointer 8 to 17 cycles after a NAK, with frame 17 after frame 0 on
+       link 0; a replay timeout inside a replay: a full window outstanding, a NAK, and the first replayed
+       frame lost, with ``TIMEOUT`` at its smallest useful value (251 at 714.2 ps), so that the timer
+       cuts the replay and replays again from ``acked``; then a timeout that meets a NAK inside a replay
+       in the same cycle; delivery, counters and full rate after each
 
 Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog. The twelve runs, as many as
-sign-off takes, need about 3 s of CPU together. Sign-off's coverage check reads 100% of lines and 99.3% of branches, and its mutants
+sign-off takes, need about 3 s of CPU together. A thirteenth run, ``timeout_zero``, lasts about 68,000
+cycles, too long for sign-off's bench, and ``make bench-long`` runs it in CI: with ``TIMEOUT`` at 0 on
+both ends it loses the tail of a burst, a NAK trailer and a frame that the full store drops, and checks
+each replay at the last ACK plus 65,544 cycles and the delivery. The model checks on every replayed
+frame of every run that no ACK had passed it 7 or more cycles before its first flit. Sign-off's coverage check reads 100% of lines and 99.3% of branches, and its mutants
 check catches 29 of 30 mutants over all modules and 20 of 20 in control logic (run r05; in run r13, with
 the reset bypass cell, 100% of lines, 99.6% of branches and the same mutants). The survivor stuck
 ``store_accept`` at 1 in the store's head update. It changes ``head`` only while no slot is full, when
@@ -883,10 +893,12 @@ mutant-proof-bad`` runs the same proof on a mutant of the same line that the fab
 arriving in an empty store takes the other buffer as its head), and it ends not equivalent. No test can
 tell the survivor from the design, so the mutants check's figure stays at 29 of 30.
 
-Four deliberate bugs on a copy of the RTL must each make the bench fail (``make bench-bad``, in CI):
+Seven deliberate bugs on a copy of the RTL must each make the bench fail (``make bench-bad``, in CI):
 the NAK bit left set in every trailer, ``fab_rx_valid`` cleared one cycle after the edge at which the
-link reset acts, ``fab_tx_ready`` at 1 in the first cycle after the port registers leave the reset, and
-a replay timer that ignores its expiry while a replay is active (``replay_timeout``).
+link reset acts, ``fab_tx_ready`` at 1 in the first cycle after the port registers leave the reset, a
+replay timer that ignores its expiry while a replay is active (``replay_timeout``), and release 1.3's
+three faults put back: a replay that goes on through frames an ACK has passed (``replay_timeout``), a
+timer stopped at ``TIMEOUT`` 0 (``timeout_zero``) and ``ahb_hreadyout`` at 0 in reset (``reset_ahb``).
 
 Sign-off
 --------
