@@ -90,6 +90,7 @@ bench-bad:
 	bash scripts/bench_copy.sh replay_timeout tests/cases/bench_bad/timer_during_replay.patch
 	bash scripts/bench_copy.sh replay_timeout tests/cases/bench_bad/replay_past_ack.patch
 	bash scripts/bench_copy.sh reset_ahb tests/cases/bench_bad/hreadyout_low_in_reset.patch
+	bash scripts/bench_copy.sh reset_ahb tests/cases/bench_bad/early_access_dropped.patch
 	bash scripts/bench_copy.sh timeout_zero tests/cases/bench_bad/timeout_zero_stops.patch
 
 # Bench runs too long for sign-off's bench, which must end in BENCH PASS. timeout_zero waits out TIMEOUT 0
