@@ -324,7 +324,9 @@ the specification's targets (runs r61 to r63).
      - ``ahb_hreadyout`` is 1 in reset but in the data phase of a transfer whose address phase the port
        takes in reset.
      - ``reset_ahb`` (seven idle resets at 400 and 500 MHz, the fall and rise at 0.05 to 0.95 of a
-       period) and the AHB monitor in every run; ``make bench-bad`` with the old reset branch fails it
+       period, and eight accesses taken at the first edge after the rise) and the AHB monitor in every
+       run; ``make bench-bad`` with the old reset branch, and with a transfer taken in reset dropped,
+       fails it
    * - H4
      - The clock-tree check judged insertion delay midway between early and late arrival, where the
        derates cancel. With the 5% OCV of the targets release 1.3's tree read 406.6 ps late at the

@@ -862,7 +862,9 @@ every cycle.
        replayed in exactly the cycle that the reset value gives
    * - ``reset_ahb``
      - the AHB reset alone with the bus idle at 400 and 500 MHz, ``ahb_hreadyout`` at 1 after every
-       edge, and during accesses and traffic, an access in the first cycle after it, part at 250 MHz; in release 1.1 also ``TIMEOUT`` and ``LLR_ID`` after the AHB reset alone and after both
+       edge; accesses whose address phase the port takes at the first edge after ``rst_ahb_n`` rises,
+       held with ``ahb_hreadyout`` at 0 and then served; the reset during accesses and traffic, an
+       access in the first cycle after it, part at 250 MHz; in release 1.1 also ``TIMEOUT`` and ``LLR_ID`` after the AHB reset alone and after both
        resets
    * - ``trace``
      - each trace word exactly once, two cycles later, and after reset
@@ -893,12 +895,14 @@ mutant-proof-bad`` runs the same proof on a mutant of the same line that the fab
 arriving in an empty store takes the other buffer as its head), and it ends not equivalent. No test can
 tell the survivor from the design, so the mutants check's figure stays at 29 of 30.
 
-Seven deliberate bugs on a copy of the RTL must each make the bench fail (``make bench-bad``, in CI):
+Eight deliberate bugs on a copy of the RTL must each make the bench fail (``make bench-bad``, in CI):
 the NAK bit left set in every trailer, ``fab_rx_valid`` cleared one cycle after the edge at which the
 link reset acts, ``fab_tx_ready`` at 1 in the first cycle after the port registers leave the reset, a
 replay timer that ignores its expiry while a replay is active (``replay_timeout``), and release 1.3's
 three faults put back: a replay that goes on through frames an ACK has passed (``replay_timeout``), a
-timer stopped at ``TIMEOUT`` 0 (``timeout_zero``) and ``ahb_hreadyout`` at 0 in reset (``reset_ahb``).
+timer stopped at ``TIMEOUT`` 0 (``timeout_zero``) and ``ahb_hreadyout`` at 0 in reset (``reset_ahb``),
+and an AHB port that drops a transfer taken in reset at the next reset cycle (``reset_ahb``), the
+mutant that sign-off's mutants check left alive in the mended reset branch (run r65).
 
 Sign-off
 --------
