@@ -149,6 +149,30 @@ Two limits of the model stand:
 The model's delay arcs take the 5% derates from the chip SDC, as the block's own sign-off does, so read
 the chip SDC whole.
 
+Release 1.4
+-----------
+
+Release 1.4 mends three faults of release 1.3's RTL and builds the clock tree with SLVT root muxes and
+clock gates. Its layout was built again from synthesis (run r63) and signed off by run r66, which
+rebuilt that layout byte for byte. For the chip:
+
+- A replay now goes on from ``acked`` once an ACK passes its pointer, ``TIMEOUT`` at 0 counts as
+  65,535, and ``ahb_hreadyout`` is 1 while the AHB port is in reset except in the data phase of a
+  transfer taken in reset (the interface note). Software that wrote 0 to stop the timer now gets the
+  longest timeout. ``LLR_ID`` still reads version 2, since the register file is unchanged.
+- Ports, pins and outline are 1.3's, and the LEF is byte for byte 1.3's (860d36d6766aa868). The scan
+  chains keep their ports and lengths. The supply mesh, its M9 pins and the bumps do not change.
+- The GDS, netlist, SPEF, timing models and chip SDCs change. Synthesis gives 78,810 cells (run r63),
+  and the scan chain order is taken from ``build/flow/scan_chains.txt`` again.
+- The clock tree is shorter: insertion delay 344.9 ps late with the derate at SS against about 395 ps
+  at release 1.3, so the mean clock arrival that the port budgets count from moved earlier on
+  ``clk_link`` by 56.2, 41.3 and 32.5 ps at SS, TT and FF (runs r63 and r51). The chip balances its
+  registers on these paths to the new figures (table under Port timing). The budgets keep their values.
+- The PHY receive registers' offset at FF is now stated as -33 ps (-39.4 to -29.6 ps realized), so the
+  input hold arcs of ``phy_rx_*`` move by that much at FF. Every scheduled pin stands within its
+  tolerance at SS and FF (largest error 15.0 and 10.9 ps, run r63).
+- The layout has 1,556 hold buffers, 0.77% of cell area, of which 544 on port paths (run r63).
+
 Release 1.3
 -----------
 
@@ -288,18 +312,22 @@ chip balances its own registers on these paths to the block's clock pin plus thi
    :header-rows: 1
 
    * - Clock
+     - 1.4 (run r63) SS / TT / FF
      - 1.3 (run r51) SS / TT / FF
      - 1.2 (run r38) SS / TT / FF
      - 1.0 and 1.1 (run r12) SS / TT / FF
    * - ``clk_link``
+     - 292.3 / 225.4 / 190.1
      - 348.5 / 266.7 / 222.6
      - 306.7 / 232.6 / 192.5
      - 290.3 / 219.3 / 180.8
    * - ``clk_ahb``
+     - 121.4 / 92.2 / 76.9
      - 152.8 / 112.6 / 91.5
      - 125.0 / 91.2 / 73.7
      - 146.0 / 107.5 / 87.4
    * - ``clk_test`` (``shift``)
+     - 328.2 / 249.6 / 208.7
      - 368.4 / 277.1 / 229.2
      - 323.2 / 244.7 / 202.8
      - 307.6 / 232.1 / 191.7
@@ -383,6 +411,11 @@ The IR-drop run takes the workload's power and 3 mW more for each SRAM, 30 mW in
 workload at 1.35 GHz release 1.0 draws 130.6 mW at TT (run r13): 67.8 mW in the SRAMs with the added
 3 mW each, 10.6 mW in the clock network and 1.5 mW of leakage; the static drop at the bumps is 1.52%
 on VDD and 1.59% on VSS.
+
+Release 1.4 keeps the grid and the bumps. On the workload it draws 130.50 mW at TT: 69.12 mW in the
+SRAMs with the added 3 mW each, 28.41 mW in the registers, 21.61 mW in the other logic and 11.36 mW in
+the clock network, of which 1.39 mW is leakage. The static drop at the bumps is 1.54% on VDD and 1.61%
+on VSS (sign-off's checks on run r63's layout).
 
 Release 1.3 keeps the grid and the bumps. On the workload at 1.40 GHz it draws 131.42 mW at TT (run
 r51), against 127.3 mW for release 1.2 at 1.35 GHz (run r38), and the static drop at the bumps is 1.53%

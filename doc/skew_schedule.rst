@@ -209,7 +209,7 @@ which the port budgets count too, and not from the tree's middle.
      - Paths served
    * - ``*.u_checker.rx_data*/CLK``, ``*.u_checker.rx_valid*/CLK`` (650)
      - -50
-     - -27
+     - -33 (-27 to release 1.3)
      - 10
      - ``phy_rx`` inputs to the receive registers
    * - ``*.u_framer.entry_*/CLK`` (1,920)
@@ -249,6 +249,62 @@ of each link's stripe and stood within 7 ps of each other on release 1.2's layou
 fill each link's stripe and spread over 32 ps at SS there, and each trace gate's branch stands at its
 own offset, so the trace stages spread over 23 and 19 ps (run r38). The tolerances cover those
 spreads. Release 1.3's tree spreads the groups less (next section).
+
+Release 1.4
+-----------
+
+Release 1.4 builds the tree with the root muxes and clock gates in SLVT, the gates at drive 2 (run r62),
+which shortens it at SS from 366.1 to 320.7 ps midway between early and late arrival (runs r51 and r63).
+The offsets are asked as before, and the tree builds them at FF to a larger share of their SS value, so
+the PHY receive registers are scheduled at -33 ps at FF instead of -27 ps. The paths that ``rx_data``
+launches keep 9.2 ps of hold slack at FF at the worst and 29.9 ps at the median (run r63).
+
+.. list-table:: Realized offsets on release 1.4's layout (ps, from the mean, the SRAMs from their own registers; from the tree's middle in brackets; run r63)
+   :header-rows: 1
+   :widths: 20 12 9 22 22 15
+
+   * - Pins
+     - Scheduled SS / FF
+     - Tolerance
+     - SS
+     - FF
+     - Largest error SS / FF
+   * - SRAMs (10)
+     - -60 / -42
+     - 10
+     - -67.0 to -50.7 (-68.0 to -56.2)
+     - -48.7 to -35.1 (-47.4 to -34.7)
+     - 9.3 / 6.9
+   * - PHY ``rx_data`` (640)
+     - -50 / -33
+     - 10
+     - -57.3 to -46.7 (-69.7 to -59.1)
+     - -39.4 to -29.6 (-43.5 to -33.8)
+     - 7.3 / 6.4
+   * - PHY ``rx_valid`` (10)
+     - -50 / -33
+     - 10
+     - -55.8 to -48.0 (-68.2 to -60.4)
+     - -38.1 to -30.8 (-42.3 to -35.0)
+     - 5.8 / 5.1
+   * - fabric entries (1,920)
+     - -25 / -12
+     - 18
+     - -36.0 to -10.0 (-48.4 to -22.4)
+     - -22.9 to -6.6 (-27.1 to -10.8)
+     - 15.0 / 10.9
+   * - trace first stage (512)
+     - -50 / -33
+     - 18
+     - -44.5 to -38.5 (-57.0 to -51.0)
+     - -34.0 to -24.1 (-38.2 to -28.3)
+     - 11.5 / 8.9
+   * - trace second stage (512)
+     - -25 / -22
+     - 12
+     - -35.8 to -24.2 (-48.3 to -36.6)
+     - -22.8 to -12.6 (-27.0 to -16.8)
+     - 10.8 / 9.4
 
 Release 1.3 at 714.2 ps
 -----------------------
