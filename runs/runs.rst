@@ -544,6 +544,35 @@ rows marked sign-off, which come from ``signoff run``.
      - 
      - 0 (router)
      - 18 passed, 0 failed
+   * - r61
+     - release 1.3's RTL and flow (ceb8443) rebuilt through the clock-tree stage; the clock-tree check with
+       the late derated arrival
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     - insertion 376.4 ps midway, 406.6 ps late at SS, over 380; record r61 and r62
+   * - r62
+     - clock-tree variants from r61's placed design: root muxes and clock gates in SLVT, gates at drive 2,
+       slew and cluster options
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     - late insertion 328.1 to 377.1 ps; root muxes and gates in SLVT with ICGx2 taken (328.1 ps)
+   * - r63
+     - release 1.4's layout: the mended RTL, the SLVT clock cells, 4 threads (13 min to GDS)
+     - GDS, views
+     - +4.8; +7.1 (sign-off)
+     - 0
+     - +2.3 (FF); +1.6 (FF, sign-off)
+     - 32 at global route
+     - 0
+     - insertion 344.9 ps late; hold buffers 0.77% (1,556), port class 544; record r63
 
 Run r05 is sign-off's function checks, ``--only lock,design,bench,mutants,coverage``. The picture
 ``layout.png`` (routed, r51) is drawn by ``flow/picture_readme.py`` and ``placed.png`` (r03) is the
