@@ -919,14 +919,9 @@ a clean clone of commit 8b4e76c, 59 minutes) printed SIGNOFF PASS with 28 checks
 goals of the configuration, and passed the project's checks, the read-back of the views and the
 latency check. The frozen, antenna, rebuilt, levels, faults and record checks do not apply to it.
 
-The pending list holds one row, ``flow-8_place-setup-slack``, since commit 0781a17, which followed the
-release and changes no layout input. The flow gates read the list by stage, and this row stands for
-the placed stage. The placed design misses setup at SS by 41.0 ps, from the fabric input
-``fab_rx_ready[4]`` to its receive store (run r52). It is not a miss of the layout. The placed design
-is timed with ideal clocks and placement estimates, before the clock tree builds the port register
-offsets and before repair, and the clock-tree and global-route stages close the path (+16.3 ps at
-global route, run r50). Sign-off times it at +4.8 ps (run r51). CI on a clean clone of 0781a17 passed
-with the row listed (run r53).
+The pending list is empty. Up to release 1.3.1 it held ``flow-8_place-setup-slack``, the placed
+design's setup at SS with ideal clocks on placement estimates (-41.0 ps, run r52), which the later
+stages closed. Release 1.4's placed design meets it (+32.7 ps, run r63).
 
 Release 1.2's first release run (run r38) left the list empty, with every check passed and every goal
 met, and release 1.2 was signed off again with the corrected testbench (run r44).
