@@ -914,7 +914,13 @@ bump positions on M9 rather than over every strap, so that the drop is that of a
 The open items stand in ``tb/pending``. Sign-off reads one list only, so ``signoff/pending`` is gone.
 The locked copies are the RTL and the limits, and the testbench is the project's own.
 
-Release 1.3 is signed off at 714.2 ps. Its release run (run r51, ``make signoff`` with ``--record`` on
+Release 1.4 is signed off at 714.2 ps. Its release run (run r66, ``make signoff`` with ``--record`` on
+a clean clone of commit 3ec925c, 67 minutes) printed SIGNOFF PASS with 28 checks passed, met all 12
+goals of the configuration, and passed the project's checks, the read-back of the views and the
+latency check, with setup at +7.1 ps and hold at +1.6 ps at the worst. The frozen, antenna, rebuilt,
+levels, faults and record checks do not apply to it.
+
+Release 1.3 was signed off at 714.2 ps. Its release run (run r51, ``make signoff`` with ``--record`` on
 a clean clone of commit 8b4e76c, 59 minutes) printed SIGNOFF PASS with 28 checks passed, met all 12
 goals of the configuration, and passed the project's checks, the read-back of the views and the
 latency check. The frozen, antenna, rebuilt, levels, faults and record checks do not apply to it.

@@ -1,5 +1,5 @@
 r61 and r62: insertion delay with the OCV, and what sets it
-==========================================================
+===========================================================
 
 The specification's targets hold at SS with 5% OCV, among them an insertion delay of 380 ps or less.
 The project's clock-tree check took each sink's latency midway between its early and late arrival, so

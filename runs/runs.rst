@@ -573,7 +573,44 @@ rows marked sign-off, which come from ``signoff run``.
      - 32 at global route
      - 0
      - insertion 344.9 ps late; hold buffers 0.77% (1,556), port class 544; record r63
+   * - r64
+     - first release run of 1.4: ``make signoff`` with ``--record`` on a clean clone of c32a6a4, stopped
+       after 46 minutes for a new test
+     - GDS, views, part of sign-off
+     -
+     -
+     -
+     -
+     -
+     - stopped: 20 checks passed, no verdict; layout identical to r63's; record r64 and r65
+   * - r65
+     - CI on a clean clone of c32a6a4 (25 minutes, beside r64)
+     - GDS
+     - +4.8
+     - 0
+     - +2.3 (FF)
+     -
+     - 0 (router)
+     - 19 passed, 0 failed; a control mutant of the AHB reset branch survived (19 of 20)
+   * - r66
+     - release 1.4: ``make signoff`` with ``--record`` on a clean clone of 3ec925c (67 min)
+     - GDS, views, sign-off
+     - +7.1 (sign-off)
+     - 0
+     - +1.6 (FF, sign-off)
+     -
+     - 0
+     - SIGNOFF PASS: 28 passed; layout identical to r63's; record r66 and r67
+   * - r67
+     - CI on a clean clone of 3ec925c (17 minutes, beside r66)
+     - GDS
+     - +4.8
+     - 0
+     - +2.3 (FF)
+     -
+     - 0 (router)
+     - 19 passed, 0 failed; mutants 29 of 30 and 20 of 20
 
 Run r05 is sign-off's function checks, ``--only lock,design,bench,mutants,coverage``. The picture
-``layout.png`` (routed, r51) is drawn by ``flow/picture_readme.py`` and ``placed.png`` (r03) is the
+``layout.png`` (routed, r63) is drawn by ``flow/picture_readme.py`` and ``placed.png`` (r03) is the
 flow's placed picture, both copied by ``make run-pictures``.

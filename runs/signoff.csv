@@ -4,19 +4,19 @@ sorella_llr,bench_cycles,7184
 sorella_llr,bench_frames_per_kcycle,125
 sorella_llr,bench_nak_to_replay_cycles,7
 sorella_llr,bench_oneway_frames_per_kcycle,125
-sorella_llr,cell_area_um2,15569.2
+sorella_llr,cell_area_um2,15600.7
 sorella_llr,core_area_um2,34264.2
 sorella_llr,die_area_um2,35884.1
 sorella_llr,excepted_endpoints,142
 sorella_llr,exceptions,12
-sorella_llr,hold_slack_ns,0.000777
+sorella_llr,hold_slack_ns,0.001638
 sorella_llr,max_delays_ns,2.7142
 sorella_llr,period_ns,0.7142
-sorella_llr,power_mw,131.425
-sorella_llr,setup_slack_ns,0.004838
-sorella_llr,synth_cells,76846
-sorella_llr,timed_endpoints,92990
-sorella_llr,wire_length_um,897054
+sorella_llr,power_mw,130.498
+sorella_llr,setup_slack_ns,0.007113
+sorella_llr,synth_cells,78800
+sorella_llr,timed_endpoints,93310
+sorella_llr,wire_length_um,922417
 sorella_llr_eco,bench_ack_to_release_cycles,6
 sorella_llr_eco,bench_cycles,7069
 sorella_llr_eco,bench_frames_per_kcycle,125
