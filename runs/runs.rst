@@ -610,6 +610,15 @@ rows marked sign-off, which come from ``signoff run``.
      -
      - 0 (router)
      - 19 passed, 0 failed; mutants 29 of 30 and 20 of 20
+   * - r68
+     - CI on a clean clone of 456df1a (22 minutes, alone)
+     - GDS
+     - +4.8
+     - 0
+     - +2.3 (FF)
+     -
+     - 0 (router)
+     - 19 passed, 0 failed
 
 Run r05 is sign-off's function checks, ``--only lock,design,bench,mutants,coverage``. The picture
 ``layout.png`` (routed, r63) is drawn by ``flow/picture_readme.py`` and ``placed.png`` (r03) is the
